@@ -195,10 +195,12 @@ so stations are addressed relatively:
   station at most 16 ring cycles after its request arrived, while nothing is
   forwarded, if ``core_clk`` runs at 100 MHz or more.
 - A request for this station that arrives while the station still holds one
-  is dropped without a reply.
+  is dropped without a reply. The station holds a request from its arrival
+  until its reply leaves.
 - A request for this station while the core domain is in reset gets an error
   reply. So does a read or write of an address that the map below lacks, and a
-  write of a read-only register.
+  write of a read-only register. An error reply carries the request's own
+  address and data.
 - While the ring domain is in reset, ``ring_out_valid`` is 0 and every
   arriving message is dropped.
 
@@ -240,7 +242,8 @@ With ``p`` = ``dsp_pc`` (``p[0]`` is PC bit 2), the stride-table index is
 ``p[7:0] ^ p[15:8]`` and its tag is ``p[25:16] ^ p[35:26] ^ p[45:36]``. A
 stride-table entry holds a tag, the last address bits [9:0], a stride of 10
 bits and a 2-bit confidence. The base-value table holds, for each of the 32
-architectural registers, the last base value bits [9:0] with a valid bit. All
+architectural registers, the last base value with a valid bit. Only bits
+[7:0] of a base value reach a bank choice, so only those are kept. All
 valid bits are 0 after a core reset.
 
 The bank of slot ``s`` is chosen as follows, in this order:
@@ -348,6 +351,13 @@ of the core reset synchronizer samples ``core_rst_n`` high.
   of the ring reset synchronizer samples ``ring_rst_n`` high. Up to cycle
   ``F+2`` the station drops every arriving message and ``ring_out_valid`` is 0.
   From cycle ``F+3`` it takes messages.
+- The station sees the core reset through a two-flop synchronizer on the
+  core domain's synchronized reset. A request for this station that arrives
+  while that synchronizer shows the reset gets an error reply, so the error
+  window ends up to three ``ring_clk`` cycles after the core domain leaves
+  reset at edge ``E+3``. A request still held by the register side when the
+  core reset arrives is answered with an error and makes no write, unless its
+  acknowledge had already been sent.
 
 Requests that meet
 ------------------

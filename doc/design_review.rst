@@ -1,0 +1,262 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. Rows
+R1 to R12 are those findings, each with the case that fails, and the
+*Load issue scheduler specification* carries every fix. Rows F1 to F7 are
+faults found while the specification was written. The last table records cases
+that were open and are now decided in *Interface of the load issue scheduler*.
+
+The review found sound the 6-cycle dispatch-to-issue and 3-cycle replay
+latencies, the 5-cycle credit loop against 24 credits, the limit of three
+re-steers into one bank a cycle, the wakeup budget, and the area and pin counts
+at 50% utilization.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - Entry ``e`` kept its payload in macro ``e mod 2``. With only even
+       entries free, three re-steers into one bank put two writes on one
+       write port, and one re-steer is lost.
+     - serious
+     - Entry ``e`` owns row ``e`` of both macros and a bit names the macro
+       that holds its payload, so any two free entries take two inserts.
+       Depth at most 32.
+     - ``make model`` (pipeline), ``+test=resteer`` with free entries of one
+       macro only
+     - not yet run
+   * - R2
+     - A bank that reserves for every load in flight, its own included, stops
+       the direct re-steer, fills up, and then no bank may issue. The result
+       is a deadlock, or a lost load with a third re-steer.
+     - serious
+     - Replays always issue. A bank reserves only for other banks' non-replay
+       loads, with this cycle's retirements counted. Dispatch keeps a floor
+       of ``R`` = 18 free entries in each bank.
+     - ``make model`` (pipeline, deadlock and lost re-steer),
+       ``+test=reserve``
+     - not yet run
+   * - R3
+     - Two buffered loads and three new ones enter in one cycle, five credits
+       fall due and ``crd_count`` carries four, so a credit leaks each time
+       until rename stops.
+     - serious
+     - A pending-credit counter returns due credits at up to four a cycle.
+     - ``make model`` (messages, credit conservation), the testbench's
+       credit assertion in every run (``+test=workload``, ``+test=random``)
+     - not yet run
+   * - R4
+     - Buffered load b1 (older group, slot 1) and new load c0 (slot 0) enter
+       one bank together. Ranked by slot, c0 is marked older and issues
+       first.
+     - moderate
+     - The inserts of a cycle are ranked by dispatch age, buffered loads
+       first.
+     - ``+test=order``
+     - not yet run
+   * - R5
+     - The first instance of a PC misses, its training context has no tag,
+       and no entry is ever allocated, so the stride predictor never
+       predicts.
+     - moderate
+     - The issue word carries the stride-table tag.
+     - ``+test=train``
+     - not yet run
+   * - R6
+     - At depth 24 with ``L`` = 3, reserving for every load in flight needs
+       about 24 free entries, and throughput falls to about 3.3 loads a
+       cycle.
+     - moderate
+     - The reserve of R2. ``L`` is fixed at 3, which gives ``R`` = 18 and a
+       least depth of 20.
+     - ``+test=workload`` at the chosen depth and ``L`` = 3
+     - not yet run
+   * - R7
+     - The stride-table rows are unknown after reset, so the first hit, every
+       insert enable and every ``iss_`` valid go unknown in four-state
+       simulation.
+     - moderate
+     - The 256 valid bits sit in flops with reset, one vector for all
+       replicas.
+     - four-state reset simulation, ``+test=reset_core``
+     - not yet run
+   * - R8
+     - The block returns credits from ``E+3`` and rename leaves reset at
+       ``E+4``, so rename keeps 20 or 16 credits and the rate stays under 3.5
+       until the next reset.
+     - moderate
+     - The block returns the pool in cycles ``E+4`` to ``E+9``, and rename
+       must count credits by ``E+4``.
+     - ``+test=reset_core`` with rename leaving reset at ``E+4``, the credit
+       assertion
+     - not yet run
+   * - R9
+     - ``scan_en`` held by case analysis in both modes leaves the scan-enable
+       net and the functional side of the shift paths untimed.
+     - moderate
+     - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is a timed
+       input on ``core_clk`` at 10 ns.
+     - sign-off timing in mode ``shift``
+     - not yet run
+   * - R10
+     - Dispatch insert waited on the far bank's re-steer compare, crossed the
+       die again and ran the insert-cycle tag compare, about 1,450 ps at SS
+       against 1,250. The re-steer wire was taken as 200 um.
+     - moderate
+     - Insert arbitration sits in each bank, and an inserted load compares
+       the tags of its insert cycle one cycle later. Distances corrected to
+       230 to 300 um.
+     - placed timing at SS after the first floorplan, ``+test=latency`` with
+       a broadcast in the insert cycle
+     - not yet run
+   * - R11
+     - About 1,700 nine-input cells at three changes each use the whole 10%
+       ECO budget before any repair for the added capacitance.
+     - moderate
+     - Both banned classes are counted at every synthesis and layout, and the
+       estimated changes stay under 5% of instances at RTL freeze.
+     - banned-cell script in CI's flow run and at freeze
+     - not yet run
+   * - R12
+     - Each macro charges 1.345 pJ a clock edge on two clocks, so the IR run
+       sees about 105 mW of macro power instead of 36.
+     - minor
+     - Each macro clock pin has its own clock gate, and the IR figure is
+       stated as conservative by the clock-pin energy.
+     - sign-off power and IR figures, with the macro share
+     - not yet run
+   * - F1
+     - A ring write reaches the register side, the core is reset before the
+       station drops its request, and after release the register side takes
+       the request again and writes twice. A station that watches the core's
+       synchronized reset also sees a reset of 4 ring cycles shortened by up
+       to a core cycle.
+     - serious
+     - A request still high when the core reset ends is answered with an
+       error and no write. The station raises a request only after it has
+       seen the acknowledge low. The station synchronizes ``core_rst_n`` from
+       the port itself.
+     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``,
+       with the reset in each cycle of a ring transfer
+     - not yet run
+   * - F2
+     - A register with a reset value behind a closed clock gate misses the
+       synchronous reset and keeps its old state.
+     - serious
+     - The enable of every gate in front of such registers is forced on while
+       its domain is in reset. Data fields without a reset are qualified by
+       valid bits that have one.
+     - four-state reset simulation, ``+test=reset_core`` from a random start
+       state
+     - not yet run
+   * - F3
+     - The payload write clock gate is enabled by the insert decision, which
+       waits on the re-steer crossing, so the gate's enable check ends the
+       insert path earlier than the macro's pins. An idle read address could
+       also meet a row being written.
+     - moderate
+     - A read is made only with a picked valid entry, from the age pick and
+       not from the re-steer. If placed timing fails the write gate's check,
+       its enable becomes a registered superset and the write enable pin
+       keeps the exact decision.
+     - placed timing (clock-gating checks), the macro models' assertion
+       against a read and a write of one row at one edge, in every testbench
+       run
+     - not yet run
+   * - F4
+     - Repair that moves the whole wakeup compare array, about 12,000 cells,
+       to SLVT takes the whole allowance of 25% of instances.
+     - moderate
+     - SLVT goes only on the tag distribution buffers and the last gates
+       before the ready flops.
+     - SLVT count at every layout, sign-off
+     - not yet run
+   * - F5
+     - With the columns planned, the far entries of bank 3 lie about 330 um
+       from bank 0's AGU registers, beyond the plan's 300 um.
+     - minor
+     - None needed. The extra wire costs about 15 ps against a slack of about
+       240 ps, and two repairs are held ready (compare at the input, late
+       write of the flop fields).
+     - placed timing at SS
+     - not yet run
+   * - F6
+     - Synthesis reports the macros by their Liberty area, 204 um2 below
+       their LEF footprint, so an outline sized from that report runs about
+       1% above 50% utilization.
+     - minor
+     - The floorplan script sizes the outline from the macros' LEF.
+     - CI's floorplan check (utilization)
+     - not yet run
+   * - F7
+     - The interface gave no cycle from which a ring request after a core
+       reset is carried out, nor when a held request ends, so a test of an
+       access in the first cycle after the reset had no expected outcome.
+     - moderate
+     - The interface now states both. A request that arrives up to ring
+       cycle ``G`` gets an error reply, and from ``G+1`` it is carried out
+       while ``core_clk`` runs at 200 MHz or more. A request is held until its
+       reply leaves.
+     - ``+test=reset_core`` with ring requests in ``G`` and ``G+1``,
+       ``+test=ring``
+     - not yet run
+
+Decided cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 34 20 10
+
+   * - id
+     - case
+     - decision
+     - covered by
+     - result
+   * - C1
+     - The block has no flush port and an entry frees only by issue. A
+       squashed load thus stays until it issues, and a squashed producer's
+       tag could be reused while loads still wait for it.
+     - A contract with the neighbours. The integer scheduler broadcasts a
+       squashed producer's tag before the tag is reused, and the load-store
+       unit keeps a squashed load's load-queue index allocated until its
+       last AGU result.
+     - ``+test=random``, whose neighbour models keep the contract
+     - not yet run
+   * - C2
+     - The 128 blocks are identical and cannot tell which station they are.
+     - Relative addressing with no new pin. A request with station 0 is
+       claimed, other requests are forwarded with the station number reduced
+       by one, and replies pass unchanged.
+     - ``+test=ring``
+     - not yet run
+   * - C3
+     - A reply can collide with passing traffic, and a second request can
+       arrive while the station holds one.
+     - One request on the ring at a time, the master waiting for the reply or
+       a time-out of more than ``16 + N`` ring cycles. Forwarding has
+       priority over a waiting reply. A second request for the station while
+       one is held is dropped without a reply.
+     - ``+test=ring``
+     - not yet run
+   * - C4
+     - In a pipeline model of two banks at most one re-steer reaches a bank
+       in a cycle, and it always issues directly. No re-steer is ever
+       inserted, so the model cannot exercise the reserve rule.
+     - The pipeline model has one target bank fed by dispatch and three
+       source pipes. With the reserve rule removed it must give a
+       counterexample.
+     - ``make model`` (pipeline), and its run with the reserve rule removed
+     - not yet run

@@ -1,0 +1,10 @@
+Load issue scheduler
+====================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,202 @@
+Integration notes
+=================
+
+``lis`` is one flat hard block, placed once in each of the 128 cores between
+rename and the integer scheduler on its north side and the load-store unit on
+its south side. These notes give what chip integration needs to place it,
+clock it, reset it, power it and connect its neighbours. The ports and their
+behaviour are specified in *Interface of the load issue scheduler*, and the
+design behind them in *Load issue scheduler specification*.
+
+Views
+-----
+
+The block is delivered as the signed-off database and GDS, and then as the ECO
+database, GDS and reports on the updated kit. Each delivery carries these
+views.
+
+========== ====================================================================
+view       content
+========== ====================================================================
+GDS        the merged layout
+LEF        outline, pins and obstructions, unchanged by the ECO
+Liberty    timing views at the slow, typical and fast corners
+netlist    the routed netlist
+SPEF       extracted parasitics
+SDC        constraints for modes ``func`` and ``shift``
+========== ====================================================================
+
+Clocks
+------
+
+============ ======== ================ ================ ==========================
+clock        pin      ``func``         ``shift``        notes
+============ ======== ================ ================ ==========================
+``core_clk`` north,   1.25 ns (800     10 ns            setup uncertainty 40 ps,
+             middle   MHz)                              hold 8 ps
+``ring_clk`` west     10 ns (100 MHz)  10 ns            asynchronous to
+                                                        ``core_clk`` in both modes
+============ ======== ================ ================ ==========================
+
+- The port budgets below count from the mean clock arrival at the block's port
+  registers, not from the clock pin. The block's insertion delay from its clock
+  pin to that mean arrival is reported with each delivery. It is planned at
+  about 200 ps, and the chip's clock tree balances it against the neighbours'.
+- Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+- The block has no generated or divided clock, and it forwards no clock.
+
+Resets
+------
+
+============== ======== ============================== =====================
+reset          pin      minimum low                    clears
+============== ======== ============================== =====================
+``core_rst_n`` north,   8 ``core_clk`` and 4           the core domain
+               middle   ``ring_clk`` cycles
+``ring_rst_n`` west     4 ``ring_clk`` and 8           the ring station
+                        ``core_clk`` cycles
+============== ======== ============================== =====================
+
+- Both resets are active low and asynchronous at the port. Each is synchronized
+  inside the block and acts synchronously, so its clock must run while it is
+  low.
+- Each can be asserted alone. Both may be low together and released in either
+  order.
+- Rename and the load-store unit must be reset together with the block's core
+  domain, since loads in flight are lost.
+- Rename must be out of reset and counting credits 4 ``core_clk`` cycles after
+  ``core_rst_n`` is released at the port, when the block begins to return the
+  24 credits of the pool.
+- A ring reset leaves the registers and counters as they were. The ring master
+  sees no reply to a request that was in progress and times out.
+- With ``test_mode`` at 1 the reset synchronizers are bypassed and the tester
+  drives reset directly.
+
+Port budgets
+------------
+
+========== ====== ===== ====== ================================================
+edge       ports  pins  dir    the neighbour must meet
+========== ====== ===== ====== ================================================
+north      dsp\_  364   in     arrival by 600 ps
+north      wku\_  54    in     arrival by 500 ps
+north      crd\_  3     out    the block's output is valid at 550 ps, so the
+                               receiver has 700 ps
+south      agu\_  384   in     arrival by 440 ps
+south      iss\_  344   out    valid at 550 ps, so the receiver has 700 ps
+west       ring   100   in/out arrival by 4.5 ns, output valid at 4.5 ns
+                               (45% of the 10 ns period each way)
+east       scan   18    in/out timed in ``shift`` only, input delay 4 ns,
+                               output delay 6 ns
+========== ====== ===== ====== ================================================
+
+Every output comes straight from a register. Inputs are taken on registers
+beside their pins, except ``wku_``, which reaches the ready flop of every
+waiting load in the cycle it arrives. The budgets assume a BUFx4 driver and a
+4 fF load at each pin.
+
+Pins and outline
+----------------
+
+The outline is a 4:1 rectangle, planned at about 295 x 74 um and fixed at RTL
+freeze. The LEF of each delivery gives its exact size.
+
+========== ============= ===== ================================================
+edge       layers        pins  ports
+========== ============= ===== ================================================
+north      M5, M7        423   ``dsp_`` over the middle half, ``wku_``,
+                               ``crd_``, ``core_clk`` and ``core_rst_n`` in
+                               the middle
+south      M5, M7        728   ``iss_`` port ``b`` and ``agu_`` port ``b``
+                               under bank ``b``, banks 0 to 3 from west to east
+west       M4, M6        102   ``ring_in_``, ``ring_out_``, ``ring_clk``,
+                               ``ring_rst_n``
+east       M4, M6        18    ``scan_en``, ``test_mode``, ``scan_in``,
+                               ``scan_out``
+========== ============= ===== ================================================
+
+- Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh, so the
+  chip routes no signal over the block on M8 or M9.
+- Bank ``b``'s ``iss_`` and ``agu_`` pins lie under that bank, so the
+  load-store unit's pipe for bank ``b`` should sit south of that quarter of
+  the block.
+
+Power
+-----
+
+- The supply pins are VDD and VSS, as the M9 straps of the block's mesh. The
+  chip's grid connects to them on M9.
+- The block holds its static IR drop within 3% of the supply on each of VDD and
+  VSS, measured from its M9 pins with the macros' stated 3 mW (128x64) and 1.5
+  mW (32x46) added. The chip's own drop to those pins adds to it, so the chip's
+  budget must leave the block its 3%.
+- Power at the sustained workload is reported with each delivery.
+
+What the block assumes of its neighbours
+----------------------------------------
+
+Rename
+~~~~~~
+
+- It starts from zero credits after reset and never presents more valid slots
+  than it holds credits. The block's behaviour is undefined otherwise.
+- Slot 0 is the oldest of a group, and a group is older than every later group.
+- ``dsp_base_ready`` covers every tag broadcast before the dispatch cycle.
+- The block sustains four loads a cycle when rename spends a credit in the
+  cycle after ``crd_count`` brings it. If rename registers ``crd_count`` before
+  using it, 24 credits still cover four loads a cycle, with no margin left.
+- There is no flush. A squashed load still issues.
+
+Integer scheduler
+~~~~~~~~~~~~~~~~~
+
+- Up to six tag broadcasts a cycle on ``wku_``.
+- Every tag that a waiting load names is broadcast once before it is
+  reallocated. This holds for a squashed producer too, whose tag is broadcast
+  when it is dropped. Otherwise a load can wait for ever.
+
+Load-store unit
+~~~~~~~~~~~~~~~
+
+- The load pipe of bank ``b`` takes every load that ``iss_`` port ``b`` sends,
+  one a cycle, with no back-pressure.
+- It returns exactly one AGU result for each load, on ``agu_`` port ``b``, in
+  issue order, with the issue word exactly as sent.
+- The block is sized for a latency of 3 cycles from ``iss_`` to ``agu_``. A
+  longer or varying latency is correct but lowers throughput, and a latency
+  under 1 cycle is not allowed.
+- A load-queue index stays allocated until the load's last AGU result has
+  returned. A re-steered load returns two, and a squashed load still returns
+  its results.
+
+Ring master
+~~~~~~~~~~~
+
+- Stations are addressed relatively. The master sends a request with station
+  ``k`` for the ``k``-th block after it on the ring, counting from 0. The
+  blocks need no strap or station pin.
+- One request at a time on the ring. The master sends the next request only
+  after the reply to the last one, or after a time-out of more than ``16 + N``
+  ring cycles for a ring of ``N`` stations.
+- A reply leaves its station at most 16 ring cycles after the request arrived,
+  provided ``core_clk`` runs at 100 MHz or more.
+- An error reply means the core domain was in reset, the address is not in the
+  register map, or the write was to a read-only register.
+- A station holds a request until its reply leaves, and drops a second
+  request for itself in that time. A master that waits for each reply never
+  meets this.
+- For the first ring cycles after ``core_rst_n`` is released the station
+  still answers with an error, as the interface's section on resets states.
+
+Kit update and ECO
+------------------
+
+The kit update arrives after sign-off and is taken by an ECO on the frozen
+database, signed off on the updated kit with the same limits.
+
+- The outline, the macros and every pin are unchanged, so the LEF stays as it
+  was and the chip's floorplan and routing to the block need no change.
+- No banned cell remains in the block, and at most 10% of its standard cells
+  are added, removed or resized.
+- The GDS, netlist, SPEF and Liberty views change and replace the earlier ones.
+  The port budgets and the clock and reset rules above stay as they are.
