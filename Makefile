@@ -1,0 +1,148 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/lis.sdc
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/lis.toml
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Cells that synthesis and layout never choose: the platform's small and scan cells, flip-flops without a scan twin,
+# latches, and the cells that the kit update bans (nine-input AO, AOI, OA and OAI in every Vt, SLVT adder cells).
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *333* \
+  FAx1_ASAP7_75t_SL MAJx2_ASAP7_75t_SL MAJx3_ASAP7_75t_SL
+
+.PHONY: synth synth-trial eq eq-synth eq-place early ci signoff bench FORCE
+
+# INPUT STAMPS
+# A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
+# changes, so a stage is redone when its inputs' content changes, whatever their dates.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+SYNTH_DIR := build/synth
+
+# The layout stages, the protocol models and the simulator runs come from the fragments of their owners.
+-include flow/flow.mk
+-include model/murphi/model.mk
+-include tools/bench.mk
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+
+synth: $(SYNTH_DIR)/lis.v $(SYNTH_DIR)/lis.sdc $(SYNTH_DIR)/cells.txt
+	@cat $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS))
+
+$(SYNTH_DIR)/lis.v: $(SYNTH_DIR)/inputs.sha
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/lis.v
+	$(call synth_command,$(SYNTH_DIR),default,$(SDC),$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/cells.txt $(SYNTH_DIR)/libraries.txt: $(SYNTH_DIR)/lis.v
+	test -s $@
+
+$(SYNTH_DIR)/lis.sdc: $(SYNTH_DIR)/lis.v
+	cp $(SDC) $@
+
+# Sizing runs at another QUEUE_DEPTH, beside the main netlist: make synth-trial QUEUE_DEPTH=24
+TRIAL_DIR = build/synth/depth$(QUEUE_DEPTH)
+
+synth-trial:
+	test -n "$(QUEUE_DEPTH)"
+	rm -rf $(TRIAL_DIR)
+	$(call synth_command,$(TRIAL_DIR),$(QUEUE_DEPTH),$(SDC),$(RTL_FILES)) > $(TRIAL_DIR).log 2>&1 \
+	  || { tail -n 30 $(TRIAL_DIR).log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(TRIAL_DIR).log
+	cat $(TRIAL_DIR)/cells.txt
+
+# EQUIVALENCE
+# $(call equivalence,NAME,NETLIST,STAGES_DIR)
+define equivalence
+	rm -rf build/eq/$(1)/in build/eq/$(1)/pass
+	mkdir -p build/eq/$(1)/in
+	$(call reference_command,build/eq/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
+	  > build/eq/$(1)/ref.log 2>&1 || { tail -n 30 build/eq/$(1)/ref.log; exit 1; }
+	$(call equiv_job_command,build/eq/$(1),$(2),$(3),$(SYNTH_DIR)/libraries.txt)
+	$(call equiv_command,build/eq/$(1)) || { tail -n 30 build/eq/$(1)/run.log; exit 1; }
+	grep -m 1 'Verdict' build/eq/$(1)/run.log
+	touch build/eq/$(1)/pass
+endef
+
+eq: eq-synth $(if $(PLACED_NETLIST),eq-place)
+
+eq-synth: build/eq/synth/pass
+
+build/eq/synth/inputs.sha: $(SYNTH_DIR)/lis.v FORCE
+	$(call stamp,$(SYNTH_DIR)/lis.v $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+build/eq/synth/pass: build/eq/synth/inputs.sha
+	$(call equivalence,synth,$(SYNTH_DIR)/lis.v,$(SYNTH_DIR)/stages)
+
+eq-place: build/eq/place/pass
+
+build/eq/place/inputs.sha: $(SYNTH_DIR)/lis.v $(PLACED_NETLIST) FORCE
+	@test -n "$(PLACED_NETLIST)" || { echo "eq-place: the flow names no placed netlist (PLACED_NETLIST)" >&2; exit 1; }
+	$(call stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+build/eq/place/pass: build/eq/place/inputs.sha
+	$(call equivalence,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+
+# SIGN-OFF
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench
+
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF (PLACED_DEF)" >&2; exit 1; }
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF)
+
+signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
+	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" \
+	  || { echo "signoff: the flow does not build the routed DEF and GDS yet (FINAL_DEF, FINAL_GDS)" >&2; exit 1; }
+	$(MAKE) eq
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+	@test -n "$(OWN_CHECKS)" || { echo "signoff: the project's own checks are not listed yet (OWN_CHECKS)" >&2; exit 1; }
+	$(MAKE) $(OWN_CHECKS)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS = bench synth place eq early check-floorplan $(FLOW_CI_CHECKS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Stages that the included fragments have not written yet fail here, never pass.
+ifeq ($(wildcard flow/flow.mk),)
+place check-floorplan:
+	@echo "$@: flow/flow.mk is missing, so the layout stages are not built" >&2; exit 1
+endif
+
+ifeq ($(wildcard model/murphi/model.mk),)
+.PHONY: model
+model:
+	@echo "model: model/murphi/model.mk is missing" >&2; exit 1
+endif
+
+FORCE:
