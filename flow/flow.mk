@@ -1,0 +1,116 @@
+PNR_DIR := build/pnr
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_COMMON := flow/settings.tcl tools/tools.mk
+PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR)
+
+PLACED_DEF := $(PNR_DIR)/6_place.def
+PLACED_NETLIST := $(PNR_DIR)/6_place.v
+OWN_CHECKS := check-floorplan check-banned check-slvt
+FLOW_CI_CHECKS := check-banned check-slvt check-selftest
+
+.PHONY: floorplan pdn scan-swap global-place scan-stitch place picture $(OWN_CHECKS) check-selftest
+
+# LAYOUT STAGES
+# Each stage restarts from the database of the one before; its stamp holds the hash of that database, its script,
+# the settings and the tool version.
+# $(call pnr_stage,LOG_NAME,SCRIPT,EXTRA_ENV)
+pnr_stage = @mkdir -p $(PNR_LOGS) && $(PNR_ENV) $(3) $(call pnr_command,$(2),$(PNR_LOGS)/$(1).log) > /dev/null \
+  || { grep -E '^(Error|\[ERROR)' $(PNR_LOGS)/$(1).log | tail -n 20; exit 1; }
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+scan-swap: $(PNR_DIR)/3_scan.odb
+global-place: $(PNR_DIR)/4_global.odb
+scan-stitch: $(PNR_DIR)/5_stitch.odb
+place: $(PNR_DIR)/6_place.odb
+	@cat $(PNR_DIR)/reports/place_wns.rpt
+
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/lis.v FORCE
+	$(call stamp,$(SYNTH_DIR)/lis.v flow/floorplan.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
+	$(call pnr_stage,1_floorplan,flow/floorplan.tcl)
+
+$(PNR_DIR)/2_pdn.sha: $(PNR_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha
+	$(call pnr_stage,2_pdn,flow/pdn.tcl)
+
+$(PNR_DIR)/3_scan.sha: $(PNR_DIR)/2_pdn.odb FORCE
+	$(call stamp,$(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.sha
+	$(call pnr_stage,3_scan_swap,flow/scan_swap.tcl)
+
+$(PNR_DIR)/4_global.sha: $(PNR_DIR)/3_scan.odb FORCE
+	$(call stamp,$(PNR_DIR)/3_scan.odb flow/place.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/4_global.odb: $(PNR_DIR)/4_global.sha
+	$(call pnr_stage,4_global_place,flow/place.tcl,FLOW_PLACE_STEP=global)
+
+$(PNR_DIR)/5_stitch.sha: $(PNR_DIR)/4_global.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_global.odb flow/scan_stitch.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/5_stitch.odb: $(PNR_DIR)/5_stitch.sha
+	$(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl)
+
+$(PNR_DIR)/6_place.sha: $(PNR_DIR)/5_stitch.odb FORCE
+	$(call stamp,$(PNR_DIR)/5_stitch.odb flow/place.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))
+$(PNR_DIR)/6_place.odb: $(PNR_DIR)/6_place.sha
+	$(call pnr_stage,6_place,flow/place.tcl,FLOW_PLACE_STEP=final)
+
+$(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/6_place.odb
+	test -s $@
+
+# PICTURE
+# The picture comes from the open tools' viewer, which reads the layout as DEF.
+picture: doc/images/placement.png
+
+doc/images/placement.png: $(PLACED_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
+	  timeout 300 openroad -gui -no_splash -no_init -threads 4 flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1
+	test -s $@
+
+# PROJECT CHECKS
+check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
+	@mkdir -p $(PNR_DIR)/checks
+	@FLOW_DEF=$(PLACED_DEF) FLOW_SETTINGS=flow/settings.tcl FLOW_NETLIST=$(SYNTH_DIR)/lis.v \
+	  FLOW_CHAINS=$(PNR_DIR)/scan_chains.txt FLOW_RESULTS=$(PNR_DIR)/checks \
+	  $(call pnr_command,scripts/check_floorplan.tcl,$(PNR_DIR)/checks/floorplan.log) > /dev/null \
+	  || { grep -E '^(floorplan|Error)' $(PNR_DIR)/checks/floorplan.log; exit 1; }
+	@grep '^floorplan' $(PNR_DIR)/checks/floorplan.log
+
+check-banned: $(PLACED_NETLIST)
+	tclsh scripts/banned_cells.tcl $(SYNTH_DIR)/lis.v
+	tclsh scripts/banned_cells.tcl $(PLACED_NETLIST)
+
+check-slvt: $(PLACED_NETLIST)
+	tclsh scripts/slvt_share.tcl $(SYNTH_DIR)/lis.v
+	tclsh scripts/slvt_share.tcl $(PLACED_NETLIST)
+
+# CHECK SELF-TEST
+# Each check gets inputs made bad on purpose from the good ones, and must fail on every one of them.
+SELFTEST_DIR := $(PNR_DIR)/selftest
+# $(call must_fail,NAME,COMMAND)
+must_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "check-selftest: $(1) passed a bad input"; exit 1; \
+  else echo "check-selftest: $(1) fails as it must: $$(grep -m 1 -E 'FAIL|Error' $(SELFTEST_DIR)/$(1).log)"; fi
+
+check-selftest: $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	@sed -E 's/^( *)(AND2x2|NAND2xp5|INVx1|BUFx2)_ASAP7_75t_([A-Z]+) /\1AO333x1_ASAP7_75t_\3 /' $(PLACED_NETLIST) \
+	  > $(SELFTEST_DIR)/nine_input.v
+	@$(call must_fail,banned_cells,tclsh scripts/banned_cells.tcl $(SELFTEST_DIR)/nine_input.v)
+	@$(call must_fail,banned_cells_unreadable,tclsh scripts/banned_cells.tcl $(SELFTEST_DIR)/missing.v)
+	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)R /\1SL /' $(PLACED_NETLIST) > $(SELFTEST_DIR)/all_slvt.v
+	@$(call must_fail,slvt_share,tclsh scripts/slvt_share.tcl $(SELFTEST_DIR)/all_slvt.v)
+	@FLOW_DEF=$(PLACED_DEF) FLOW_SETTINGS=flow/settings.tcl FLOW_NETLIST=$(SYNTH_DIR)/lis.v \
+	  FLOW_CHAINS=$(PNR_DIR)/scan_chains.txt FLOW_FAULTS=$(SELFTEST_DIR) FLOW_RESULTS=$(SELFTEST_DIR) \
+	  $(call pnr_command,scripts/floorplan_faults.tcl,$(SELFTEST_DIR)/faults.log) > /dev/null
+	@for fault in $$(cat $(SELFTEST_DIR)/faults.txt); do \
+	  def=$(PLACED_DEF); settings=flow/settings.tcl; netlist=$(SYNTH_DIR)/lis.v; \
+	  test -f $(SELFTEST_DIR)/$$fault.def && def=$(SELFTEST_DIR)/$$fault.def; \
+	  test -f $(SELFTEST_DIR)/$$fault.tcl && settings=$(SELFTEST_DIR)/$$fault.tcl; \
+	  test -f $(SELFTEST_DIR)/$$fault.v && netlist=$(SELFTEST_DIR)/$$fault.v; \
+	  if FLOW_DEF=$$def FLOW_SETTINGS=$$settings FLOW_NETLIST=$$netlist FLOW_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	    FLOW_RESULTS=$(SELFTEST_DIR) $(call pnr_command,scripts/check_floorplan.tcl,$(SELFTEST_DIR)/$$fault.log) \
+	    > /dev/null 2>&1; then \
+	    echo "check-selftest: check_floorplan passed the fault $$fault"; exit 1; \
+	  else echo "check-selftest: check_floorplan fails on $$fault: $$(grep -m 1 'FAIL' $(SELFTEST_DIR)/$$fault.log)"; fi; \
+	done

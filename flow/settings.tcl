@@ -1,0 +1,130 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeregfile_32x46.lef]
+set slow_lib_files {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_lib_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
+
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set buffer_cell BUFx4_ASAP7_75t_R
+
+# Repairs use what synthesis may use (the make variable DONT_USE_CELLS), and add no clock gate.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *333* FA*_SL MAJ*_SL}
+if {[info exists ::env(DONT_USE_CELLS)]} { set dont_use_cells $::env(DONT_USE_CELLS) }
+lappend dont_use_cells ICG*
+
+# Signals and clocks stay on M7 and below, since M8 and M9 carry the supply mesh. M1 holds the cells' pins and
+# rails, so routing starts on M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# FLOORPLAN
+set core_utilization 0.50 ;# cells and macros of the synthesized netlist over the core
+set outline_aspect 4.0 ;# die width over height
+set core_margin 1.08 ;# die edge to core, four rows
+set macro_halo 1.0 ;# rows kept clear around every macro
+set stride_channel 16.0 ;# channel between the two macros of a replica, wide enough for tapped rows
+set orientation_reach 20.0 ;# cells this near a macro decide which way its pins face
+
+# A bank is named by the number after "bank" in the hierarchy of its payload macros.
+set bank_regexp {bank[^0-9a-zA-Z]*([0-9]+)}
+set stride_macro fakeregfile_128x64
+set payload_macro fakeregfile_32x46
+
+# POWER GRID
+set rail_width 0.018
+set mesh_m8_width 1.6
+set mesh_m9_width 1.6
+set mesh_pitch 5.4 ;# M8 and M9 straps of one net
+set macro_strap_pitch 1.2 ;# M5 straps of one net over a macro
+set tap_distance 25
+
+# SCAN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set core_chains 7 ;# chains 0 to 6 on core_clk, chain 7 on ring_clk
+set scan_buffer_fanout 32
+set asynchronous_ports {core_rst_n ring_rst_n}
+set sync_search_depth 1
+
+# PLACEMENT
+set place_density 0.62
+set setup_margin 0.0
+
+# INPUTS AND OUTPUTS
+set results_dir $::env(FLOW_RESULTS)
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+set_thread_count 4
+
+proc bank_of {name} {
+  if {[regexp $::bank_regexp $name -> bank]} { return $bank }
+  return -1
+}
+
+proc read_libraries {} {
+  foreach lef $::lef_files { read_lef $lef }
+  foreach lib $::slow_lib_files { read_liberty $lib }
+}
+
+# Reads the SDC and fails on a constraint that matches nothing, since the timer only warns there.
+# The SDC's flow mode leaves scan_en and test_mode free, so that functional and shift paths are repaired together.
+proc read_constraints {} {
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::flow_unchecked_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::flow_unchecked_COMMAND {*}$args]
+      if {![llength $found] && [lsearch -regexp $args {^-(quiet|of_objects|filter)$}] < 0} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::flow_unchecked_$command ::$command
+  }
+  if {$failed} { error "constraints: $message" }
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Fails on a supply pin that is on no net, or on a net of the other kind.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open < 5} { puts "supply pin [$inst getName]/[[$term getMTerm] getName] is not on a $type net" }
+        incr open
+      }
+    }
+  }
+  if {$open} { error "$open supply pins are not on their supply nets" }
+}
+
+# Fails on any gap that check_setup reports: unconstrained endpoints, unclocked registers, loops and the rest.
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  set channel [open $report]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} { error "check_setup reports gaps in the constraints (see $report)" }
+}

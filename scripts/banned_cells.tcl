@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] netlist_cells.tcl]
+
+# The kit update bans the nine-input AO, AOI, OA and OAI cells in every Vt, and the SLVT full-adder, half-adder
+# and majority cells. Replacing a nine-input cell takes about three changes and an SLVT adder cell one, and the
+# estimate must stay under 5% of the standard-cell instances.
+set path [lindex $argv 0]
+if {[catch {netlist_cells $path} counts]} {
+  puts "banned_cells: FAIL: $counts"
+  exit 1
+}
+set total 0
+set nine_input 0
+set adders 0
+set found {}
+dict for {cell count} $counts {
+  incr total $count
+  set banned 0
+  if {[regexp {^(AOI|OAI|AO|OA)([0-9]+)x} $cell -> family groups]} {
+    if {[tcl::mathop::+ {*}[split $groups {}]] == 9} {
+      incr nine_input $count
+      set banned 1
+    }
+  }
+  if {[regexp {^(FA|HA|MAJI|MAJ)x.*_ASAP7_75t_SL$} $cell]} {
+    incr adders $count
+    set banned 1
+  }
+  if {$banned} { lappend found "$cell $count" }
+}
+set changes [expr {3 * $nine_input + $adders}]
+set budget [expr {0.05 * $total}]
+puts [format "banned_cells: %s: %d standard cells, %d nine-input AO/AOI/OA/OAI, %d SLVT adder cells" \
+  $path $total $nine_input $adders]
+if {[llength $found]} { puts "banned_cells: [join $found {, }]" }
+set verdict [expr {$changes <= $budget ? "PASS" : "FAIL"}]
+puts [format "banned_cells: %s: estimated ECO changes %d against %.0f (5%% of the instances)" $verdict $changes $budget]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
