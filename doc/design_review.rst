@@ -205,12 +205,12 @@ Findings
        reset is carried out, nor when a held request ends, so a test of an
        access in the first cycle after the reset had no expected outcome.
      - moderate
-     - The interface now states both. A request that arrives up to ring
-       cycle ``G`` gets an error reply, and from ``G+1`` it is carried out
-       while ``core_clk`` runs at 200 MHz or more. A request is held until its
+     - The interface now states both. A request that arrives while the
+       station's synchronizer shows the core reset gets an error reply, and
+       one that arrives after it is carried out. A request is held until its
        reply leaves.
-     - ``+test=reset_core`` with ring requests in ``G`` and ``G+1``,
-       ``+test=ring``
+     - ``+test=reset_core`` with ring requests across the end of the core
+       reset, ``+test=ring``
      - not yet run
 
 Decided cases

@@ -261,18 +261,24 @@ against one bank is
 Rules
 ~~~~~
 
-- A non-replay issue from bank ``a`` waits while any other bank ``b`` has fewer
-  free entries than the loads counted against ``b``, with this cycle's issues
-  and this cycle's retired AGU results included. Such a cycle is counted in
-  RESSTALL.
-- Replays always issue, directly or from an entry, and are never counted.
-- Dispatch enters a bank only while the bank keeps at least ``R`` = 18 free
-  entries after the insert, so that a bank full of waiting loads never stops
-  the others.
-- The free counts are registered, so the rule is conservative by the one cycle
-  that they lag.
+The counts are registered. At the start of each cycle, bank ``c`` has ``F[c]``
+free entries and ``N[c]`` non-replay loads of the other banks counted against
+it.
+
+- A non-replay load selected in bank ``a`` issues only if every other bank
+  ``c`` has ``F[c] >= N[c] + 3``. The 3 covers the other banks' selects of the
+  same cycle, which the registered counts do not show yet. A cycle in which
+  this holds a ready load back is counted in RESSTALL.
+- Replays always issue, directly or from an entry, and are never counted. A
+  ready replay is always the age pick, because re-steers are inserted as
+  oldest, so the rule is applied after the pick.
+- Dispatch inserts at most ``min(2, F[c] - R, F[c] - N[c] - 3)`` loads into bank
+  ``c`` in a cycle, with ``R`` = 18. The first term keeps the floor, so that a
+  bank full of waiting loads does not stop the others. The second keeps the
+  reserve when the load pipe is slower than ``L`` = 3, where ``N[c]`` can exceed
+  18. At ``L`` = 3 it never binds.
 - The direct issue of a re-steer uses no entry, so reserving one entry for
-  every load in flight is also conservative.
+  every load in flight is conservative.
 
 Least depth
 ~~~~~~~~~~~
@@ -307,14 +313,12 @@ but bounds the block's reach on dependent loads.
 A load pipe slower than 3 cycles stays correct. The static floor stays as it
 is, the dynamic rule holds issues back, and throughput falls (R6).
 
-The value of ``R`` depends on when the count lets go of a load. The derivation
-above releases it in the cycle its AGU result is taken. A count that releases
-it one cycle later, keeping the loads taken in this cycle as pending in this
-cycle's check, needs ``R`` = 3 (L + 4) = 21 and a least depth of 23. The RTL
-counts that way and sets its floor at 21. Both are safe, and the planned depth
-of 32 keeps 11 entries for waiting loads with 21. At depth 24, however, 21
-leaves a bank only 3. To keep the 4 entries of margin that depth 24 has over
-the bound with 18, a depth below 27 needs the count that gives 18.
+A bank held at its floor by waiting loads has 18 free entries. The other
+banks then issue while ``N[c] + 3 <= 18``, so they are slowed to about 15 of
+every 18 cycles while that bank stays full, and never stopped. A floor of
+``3 (L + 4)`` = 21 would keep them at full rate, but at depth 24 it leaves a
+bank only 3 entries for waiting loads, and it measured 3.51 to 3.56 loads a
+cycle with banks drawn at random. We keep 18.
 
 Order
 -----
@@ -600,18 +604,15 @@ carried out again after the reset (F1).
 - The station raises a request only after it has seen the acknowledge low, so
   an acknowledge left over from before a ring reset is never taken for a new
   one.
-- The station learns of a core reset from ``core_rst_n`` at the port, through a
-  synchronizer of its own, and not from the core domain's synchronized reset,
-  which would shorten the pulse that it sees by up to a core cycle.
+- The station learns of a core reset from the core domain's synchronized
+  reset, through a two-flop synchronizer of its own. The minimum length of
+  ``core_rst_n`` covers more than one ring period of that level, so the station
+  always sees it.
 
-A request that arrives after the station's synchronizer has shown the core
-reset gets an error reply. Once the synchronizer's first stage has sampled
-``core_rst_n`` high at ring edge ``G``, a request that arrives in ``G+1`` or
-later raises its request at ``G+2`` or later, at least 2 ring cycles after the
-release. The core side leaves reset within 3 core cycles of the release and is
-armed one cycle later, so the request is carried out when 4 core cycles fit in
-2 ring cycles, that is with ``core_clk`` at 200 MHz or more. Below that it may
-get an error reply without a write.
+A request that arrives while the station's synchronizer shows the core reset
+gets an error reply. The core side leaves reset at edge ``E+3``, and the
+station sees it within three ring edges after that. A request that arrives
+after that is carried out.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
