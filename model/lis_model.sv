@@ -546,6 +546,14 @@ package lis_model_pkg;
               live[i].resteer_port < load.resteer_port)
             error($sformatf("replay of %s (AGU port %0d) ahead of %s (AGU port %0d) from the same cycle", load.name(),
                             load.resteer_port, live[i].name(), live[i].resteer_port));
+        // A later re-steer is inserted as older than every entry, earlier re-steers included.
+        if (!load.resteer_direct)
+          foreach (live[i])
+            if (live[i] != load && live[i].resteer_pending && !live[i].resteer_direct &&
+                live[i].resteer_bank == port && live[i].resteer_cycle > load.resteer_cycle &&
+                cycle >= live[i].resteer_cycle + REPLAY_ISSUE_CYCLES + 1)
+              error($sformatf("replay of %s (AGU cycle %0d) ahead of %s, inserted later as older (AGU cycle %0d)",
+                              load.name(), load.resteer_cycle, live[i].name(), live[i].resteer_cycle));
         load.resteer_pending = 0;
         load.replayed = 1;
         load.replay_cycle = cycle;

@@ -1198,9 +1198,15 @@ module lis_tb;
                          loads[s].result_cycle));
     end
 
-    // three re-steers a cycle into one bank
-    for (int g = 0; g < 40; g++) void'(push_group(make_load(2, 1), make_load(2, 0), make_load(2, 0), make_load(2, 0)));
-    drain(8000);
+    // three re-steers a cycle into each bank
+    for (int target = 0; target < BANKS; target++) begin
+      for (int g = 0; g < 40; g++) begin
+        lis_load loads[4];
+        for (int s = 0; s < SLOTS; s++) loads[s] = make_load(2, s == target ? (target + 1) % BANKS : target);
+        void'(push_group(loads[0], loads[1], loads[2], loads[3]));
+      end
+      drain(8000);
+    end
 
     // many mispredictions in a row
     for (int g = 0; g < 100; g++)
@@ -1306,9 +1312,63 @@ module lis_tb;
     schedule_wake(tag_full, cycle + 1);
     drain(8000);
     check_counters(1'b0, 1, 1);
+
+    // three re-steers a cycle into each bank above waiting pairs
+    for (int b = 0; b < BANKS; b++) begin
+      lis_load load;
+      load = make_load(1);
+      load.base_arch = 5'(24 + b);
+      load.disp = '0;
+      load.address = {2'b00, 2'(b), 6'h10};
+      push_one(load, b);
+    end
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      tag_full = new_pending_tag();
+      csr_write(ADDR_CTRL, 32'h3);
+      for (int i = 0; i < 3; i++) bank_pair(b, tag_full, tag_full);
+      csr_write(ADDR_CTRL, 32'h1);
+      for (int g = 0; g < 40; g++) begin
+        lis_load loads[4];
+        for (int s = 0; s < SLOTS; s++) begin
+          loads[s] = null;
+          if (s == b) continue;
+          loads[s] = make_load(2, b);
+          loads[s].base_arch = 5'(random_below(24));
+        end
+        void'(push_group(loads[0], loads[1], loads[2], loads[3]));
+      end
+      wait_dispatched(8000);
+      core_wait(100);
+      schedule_wake(tag_full, cycle + 1);
+      drain(8000);
+    end
+    check_counters(1'b0, 1, 1);
   endtask
 
   // AGE ORDER
+  // Two waiting loads for one bank, by the base value of register 24 + bank.
+  task automatic bank_pair(int bank, logic [7:0] older_tag, logic [7:0] younger_tag);
+    lis_load loads[2];
+    loads[0] = tagged_load(older_tag);
+    loads[1] = tagged_load(younger_tag);
+    foreach (loads[i]) begin
+      loads[i].base_arch = 5'(24 + bank);
+      loads[i].disp = '0;
+    end
+    void'(push_group(loads[0], loads[1], null, null));
+    wait_dispatched();
+    core_wait(8);
+    foreach (loads[i])
+      if (loads[i].possible_banks != 4'(1 << bank))
+        fail($sformatf("entry reuse: the model predicts banks %b for a load of bank %0d", loads[i].possible_banks, bank));
+  endtask
+
+  task automatic wake_now(logic [7:0] tag);
+    schedule_wake(tag, cycle + 1);
+    core_wait(24);
+  endtask
+
   task automatic test_order();
     logic [7:0] tag;
     lis_group groups[4];
@@ -1363,6 +1423,34 @@ module lis_tb;
       end else begin
         tag_pending[tag] = 1'b0;
       end
+      drain();
+    end
+
+    // entries freed between waiting loads and taken again
+    // Younger pairs refill entries that older loads have left, between loads that
+    // still wait, and two of them wake in one cycle.
+    for (int b = 0; b < BANKS; b++) begin
+      logic [7:0] tag_low[4];
+      logic [7:0] tag_held;
+      logic [7:0] tag_first;
+      logic [7:0] tag_pair;
+      foreach (tag_low[i]) tag_low[i] = new_pending_tag();
+      tag_held = new_pending_tag();
+      tag_first = new_pending_tag();
+      tag_pair = new_pending_tag();
+      bank_pair(b, tag_low[0], tag_first);
+      bank_pair(b, tag_low[0], tag_held);
+      bank_pair(b, tag_low[0], tag_held);
+      wake_now(tag_low[0]);
+      bank_pair(b, tag_low[1], tag_held);
+      wake_now(tag_low[1]);
+      bank_pair(b, tag_low[2], tag_pair);
+      schedule_wake(tag_first, cycle + 1);
+      wake_now(tag_low[2]);
+      bank_pair(b, tag_low[3], tag_pair);
+      wake_now(tag_pair);
+      schedule_wake(tag_low[3], cycle + 1);
+      wake_now(tag_held);
       drain();
     end
 
@@ -1727,6 +1815,7 @@ module lis_tb;
     int start_replies;
     int start_dropped;
     longint local_cycle;
+    real nominal_period;
     watchdog_cycles = 100000;
     values = '{32'h0, 32'h1, 32'h2, 32'h3, 32'hffff_ffff, 32'hffff_fffc};
     unmapped = '{9'h03, 9'h0f, 9'h19, 9'h20, 9'h7f, 9'h80, 9'hff};
@@ -1813,6 +1902,44 @@ module lis_tb;
       fail($sformatf("%0d replies to one request and two more while it was held", ring_reply_count - start_replies));
     csr_read_check(ADDR_THRESHOLD, 32'h2);
     csr_read_check(ADDR_CTRL, 32'h3);
+
+    // requests soon after a reply at the slowest core clock
+    // The crossing is still busy for a few ring cycles after a reply, and the
+    // next request must wait for it rather than be dropped.
+    nominal_period = core_period;
+    core_period = 10.0;
+    core_wait(4);
+    for (int gap = 1; gap <= 6; gap++) begin
+      logic [31:0] value;
+      int waited;
+      value = 32'(gap % 4);
+      start_replies = ring_reply_count;
+      ring_send({2'(KIND_WRITE), 7'd0, ADDR_THRESHOLD, value});
+      waited = 0;
+      while (ring_reply_count == start_replies && waited < 40) begin
+        ring_wait(1);
+        waited++;
+      end
+      if (ring_reply_count == start_replies || ring_reply.kind != KIND_REPLY) begin
+        fail($sformatf("write of THRESHOLD before a request %0d ring cycles after its reply not answered", gap));
+        ring_held = 1'b0;
+        continue;
+      end
+      registers.write(ADDR_THRESHOLD, value);
+      ring_free_at = 0;
+      local_cycle = ring_reply_cycle + gap;
+      start_replies = ring_reply_count;
+      ring_send({2'(KIND_READ), 7'd0, ADDR_THRESHOLD, 32'h0}, local_cycle);
+      ring_wait(gap + 24);
+      if (ring_reply_count != start_replies + 1)
+        fail($sformatf("%0d replies to a read %0d ring cycles after the last reply", ring_reply_count - start_replies, gap));
+      else if (ring_reply.kind != KIND_REPLY || ring_reply.data !== value)
+        fail($sformatf("read %0d ring cycles after the last reply: kind %0d data %h, expected %h", gap, ring_reply.kind,
+                       ring_reply.data, value));
+    end
+    core_period = nominal_period;
+    core_wait(4);
+    csr_write(ADDR_THRESHOLD, 32'h2);
 
     // requests during a core reset
     core_rst_n = 1'b0;
