@@ -16,7 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *333* \
   FAx1_ASAP7_75t_SL MAJx2_ASAP7_75t_SL MAJx3_ASAP7_75t_SL
 
-.PHONY: synth synth-trial eq eq-synth eq-place early ci signoff bench FORCE
+.PHONY: synth synth-trial eq eq-synth eq-place early ci signoff bench coverage FORCE
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
@@ -101,7 +101,10 @@ build/eq/place/pass: build/eq/place/inputs.sha
 
 # SIGN-OFF
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only coverage,mutants --out build/signoff/coverage
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF (PLACED_DEF)" >&2; exit 1; }
@@ -117,7 +120,7 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS = bench synth place eq early check-floorplan $(FLOW_CI_CHECKS)
+CI_STEPS = bench coverage synth place eq early check-floorplan $(FLOW_CI_CHECKS)
 
 ci:
 	@passed=0; failed=0; \

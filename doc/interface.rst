@@ -196,7 +196,8 @@ so stations are addressed relatively:
   forwarded, if ``core_clk`` runs at 100 MHz or more.
 - A request for this station that arrives while the station still holds one
   is dropped without a reply. The station holds a request from its arrival
-  until its reply leaves.
+  until its reply leaves, and takes a request that arrives in any later
+  cycle.
 - A request for this station while the core domain is in reset gets an error
   reply. So does a read or write of an address that the map below lacks, and a
   write of a read-only register. An error reply carries the request's own

@@ -24,6 +24,17 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "lis_bank"
+text = ["3'b100: free_next = free_less1;", "3'b101: free_next = free_count;"]
+reason = "insert port 1 is used only together with port 0, since a second re-steer insert implies a first and dispatch_take[1] implies a first dispatch insert, so insert_valid is never 2'b10"
+
+[[coverage.exclude]]
+module = "lis_predict"
+text = ["end else if (base_write[r]) begin"]
+reason = "the clock gate of each base-value register opens only for a write or a reset, so its hold arm runs only while scan_en opens every gate in scan shift, which no functional run drives"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
