@@ -114,3 +114,67 @@ check-selftest: $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt
 	    echo "check-selftest: check_floorplan passed the fault $$fault"; exit 1; \
 	  else echo "check-selftest: check_floorplan fails on $$fault: $$(grep -m 1 'FAIL' $(SELFTEST_DIR)/$$fault.log)"; fi; \
 	done
+
+# CLOCK TREE, ROUTING AND SIGN-OFF VIEWS
+# The same stamps as above: each stage is redone when its database, script, settings or the tool change.
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+FINAL_NETLIST := $(PNR_DIR)/final.v
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts route eco finish gds layout-picture
+
+cts: $(PNR_DIR)/7_cts.odb
+	@cat $(PNR_DIR)/reports/cts_slack.rpt
+route: $(PNR_DIR)/8_route.odb
+	@cat $(PNR_DIR)/reports/route_summary.rpt
+eco: $(PNR_DIR)/9_eco.odb
+	@cat $(PNR_DIR)/reports/eco_summary.rpt
+finish: $(FINAL_DEF) $(FINAL_NETLIST)
+	@cat $(PNR_DIR)/reports/final_summary.rpt
+gds: $(FINAL_GDS)
+
+$(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_place.odb FORCE
+	$(call stamp,$(PNR_DIR)/6_place.odb flow/cts.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.sha
+	$(call pnr_stage,7_cts,flow/cts.tcl)
+
+$(PNR_DIR)/8_route.sha: $(PNR_DIR)/7_cts.odb FORCE
+	$(call stamp,$(PNR_DIR)/7_cts.odb flow/route.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/8_route.sha
+	$(call pnr_stage,8_route,flow/route.tcl)
+
+$(PNR_DIR)/9_eco.sha: $(PNR_DIR)/8_route.odb FORCE
+	$(call stamp,$(PNR_DIR)/8_route.odb flow/eco.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.sha
+	$(call pnr_stage,9_eco,flow/eco.tcl)
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/9_eco.odb FORCE
+	$(call stamp,$(PNR_DIR)/9_eco.odb flow/finish.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
+	$(call pnr_stage,10_finish,flow/finish.tcl)
+$(FINAL_DEF) $(FINAL_NETLIST): $(PNR_DIR)/final.odb
+	test -s $@
+
+# GDS
+# The open tools' layout viewer streams the DEF and takes each cell's layout from the kit. The register files have
+# no layout and stay empty cells, which the checks treat as black boxes.
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+CELL_GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(LEF_FILES)" -rd cell_gds_files="$(CELL_GDS_FILES)" -rd black_boxes='fakeregfile_.*' \
+	  > $(PNR_LOGS)/gds.log 2>&1 || { tail -n 20 $(PNR_LOGS)/gds.log; exit 1; }
+	@grep '^gds:' $(PNR_LOGS)/gds.log
+
+# LAYOUT PICTURE
+layout-picture: doc/images/layout.png
+
+doc/images/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
+	  timeout 300 openroad -gui -no_splash -no_init -threads 2 flow/layout_picture.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
+	test -s $@

@@ -17,6 +17,38 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 # Nothing is routed above M7, since M8 and M9 carry the supply mesh. A route with overflow stops the stage here.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PIN EDGES OF THE MACROS
+# A register-file pin is a small M4 square at the macro's edge, between the ends of its M4 supply stripes, and is
+# reached by a via straight up to M5. Where other nets run on M5 over the macro next to its pin edge, the router
+# moves those vias inward, onto the stripes' ends, and leaves spacing faults (854 in the stride-table channels).
+# A 1.5 um band of M5 along each pin edge, short of the pins themselves, is kept free of wires. The bands stay in
+# the database until the final views are written.
+set pin_band 1.5
+set pin_clearance 0.06
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin_xs {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    lappend pin_xs [[$term getBBox] xMin] [[$term getBBox] xMax]
+  }
+  set box [$inst getBBox]
+  set band [expr {round($pin_band * $dbu)}]
+  set clearance [expr {round($pin_clearance * $dbu)}]
+  if {[tcl::mathfunc::min {*}$pin_xs] - [$box xMin] < [$box xMax] - [tcl::mathfunc::max {*}$pin_xs]} {
+    set x0 [expr {[$box xMin] + $clearance}]
+    set x1 [expr {[$box xMin] + $band}]
+  } else {
+    set x0 [expr {[$box xMax] - $band}]
+    set x1 [expr {[$box xMax] - $clearance}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -32,18 +64,17 @@ detailed_placement
 check_placement -verbose -report_file_name $reports_dir/route_check_placement.rpt
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-report_worst_slack -max > $reports_dir/route_global_slack.rpt
-report_tns >> $reports_dir/route_global_slack.rpt
-report_worst_slack -min >> $reports_dir/route_global_slack.rpt
+set setup_global [sta::worst_slack -max]
+set hold_global [sta::worst_slack -min]
 
 # ANTENNAS
 # The kit's LEF has no antenna rules, so this reports nothing unless the rules change.
 check_antennas -report_file $reports_dir/route_antennas.rpt
 
 # DETAILED ROUTE
+# The router's last markers go to its own finishing pass. Whatever remains is counted here and stops the final stage.
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
-set markers [detailed_route -check_only]
-puts "route: $markers router markers left"
+set markers [finish_route]
 
 # FILL
 # Every row is filled, as the layout checks want. Filler cells carry only the supply rails, so they go in after
@@ -53,3 +84,10 @@ global_connect
 check_placement -verbose -report_file_name $reports_dir/route_check_placement.rpt
 
 write_db $results_dir/8_route.odb
+
+# REPORTS
+set summary [open $reports_dir/route_summary.rpt w]
+puts $summary [format "global route: no overflow, setup slack %.1f ps, hold slack %.1f ps" $setup_global $hold_global]
+puts $summary "detailed route: $markers router markers"
+close $summary
+report_design_area >> $reports_dir/route_summary.rpt

@@ -8,7 +8,18 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 007,place-depth32-dispatch-by-half,placement,71,0,,0,,13242,
 008,place-depth32-dispatch-by-channel,placement,78,0,,0,,,84944
 009,place-depth32-second-netlist,placement,82,0,,0,,13295,88488
-007,synth-depth24-default,synthesis,1,,,,,9501,64271
-008,synth-depth24-needed-arms,synthesis,2,,,,,9492,64355
 010,place-depth24-first-grid,placement,82,0,,0,,,
 011,place-depth24,placement,74,0,,0,,11584,75920
+013,synth-depth24-default,synthesis,1,,,,,9501,64271
+014,synth-depth24-needed-arms,synthesis,2,,,,,9492,64355
+015,cts-depth24,clock tree,54,0,15,,,15029,
+016,route-depth24-first,detailed route,,,,0,854,,
+017,route-macro-nets-first,detailed route,,,,0,858,,
+018,route-off-track,detailed route,,,,0,854,,
+019,route-via-in-pin,detailed route,,,,0,854,,
+020,route-m5-cut-at-pin-edges,detailed route,,,,0,1069,,
+021,route-m5-cut-over-macros,detailed route,,,,0,1016,,
+022,route-m5-cut-over-row,detailed route,,,,0,852,,
+023,route-pin-edge-bands,detailed route,33,0,9,0,0,15193,83546
+024,eco-shift-reset-hold,eco,33,0,17,0,0,15291,84800
+025,route-after-reset-bypass,eco,43,0,16,0,0,15473,85549

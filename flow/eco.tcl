@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 8
+
+# CORNERS
+define_corners slow fast
+foreach lef $lef_files { read_lef $lef }
+foreach lib $slow_lib_files {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+read_db $results_dir/8_route.odb
+set ::clock_tree_built 1
+set_mode flow
+read_constraints
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# SCAN SHIFT
+# The flow's mode leaves out hold from the reset ports, which enter two-flop synchronizers in functional
+# operation. Scan shift bypasses the synchronizers, so the tester's reset has a hold check at their first stage,
+# and sign-off times it there. Shift is loaded as a second mode, at both corners, so that hold repair sees it.
+set_mode shift
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $slow_lib_files
+define_scene shift_fast -mode shift -liberty [lmap lib $slow_lib_files { string map {_SS_ _FF_} $lib }]
+set_mode flow
+
+# EXTRACTED TIMING
+# The kit has one set of extraction rules, which sign-off uses at both corners.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+set summary [open $reports_dir/eco_summary.rpt w]
+foreach scene {slow fast shift_slow shift_fast} {
+  puts $summary [format "before: %-10s setup %8.1f ps, hold %6.1f ps" $scene [sta::worst_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene]]
+}
+
+# REPAIR
+# A round opens only on a setup miss or a hold slack under the margin, in either mode. Cells that the repair adds or
+# resizes are placed beside their old sites, and only the nets that they touch are routed again.
+set setup_margin 5
+set hold_margin 15 ;# the reset path read 10 ps worse in sign-off's extraction than here
+if {$setup_before < 0 || $hold_before < $hold_margin} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+  puts $summary "router markers after the round: [finish_route]"
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  write_db $results_dir/9_eco.odb
+  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  foreach scene {slow fast shift_slow shift_fast} {
+    puts $summary [format "after:  %-10s setup %8.1f ps, hold %6.1f ps" $scene [sta::worst_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene]]
+  }
+} else {
+  puts $summary "no round: setup and hold meet their margins"
+  file copy -force $results_dir/8_route.odb $results_dir/9_eco.odb
+}
+close $summary
