@@ -119,20 +119,34 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) $(OWN_CHECKS)
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one fails, and the last line counts them.
+# Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
+# signoff/pending lists under its own name is a known miss: its failure is printed and counted apart, and a pass
+# fails the run, since the row must then go.
 CI_STEPS = bench coverage synth place eq early check-floorplan $(FLOW_CI_CHECKS)
+CI_LISTED = $(shell test -f signoff/pending && awk '$$1 !~ /:/ && NF {print $$1}' signoff/pending)
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
+	  known=no; \
+	  for row in $(CI_LISTED); do [ "$$row" = "$$step" ] && known=yes; done; \
 	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
+	    if [ $$known = yes ]; then \
+	      failed=$$((failed + 1)); \
+	      echo "=== $$step passed but signoff/pending lists it: remove the row"; \
+	    else \
+	      passed=$$((passed + 1)); \
+	    fi; \
+	  elif [ $$known = yes ]; then \
+	    listed=$$((listed + 1)); \
+	    echo "=== $$step failed, a miss listed in signoff/pending"; \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "=== $$step failed"; \
 	  fi; \
 	done; \
+	echo "listed misses: $$listed"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
