@@ -55,11 +55,13 @@ south edge. Its AGU result comes back on ``agu_`` under the same bank. From
 there the result goes to training in the middle and, when the address names
 another bank, across the block to the bank that owns it.
 
-The sub-queue depth ``QUEUE_DEPTH`` is the sizing parameter. It is planned at
-32. The first synthesis counts cells, and the depth is then set, between 24 and
-32, to come nearest 50,000 standard cells. The payload organization below
-serves at most 32 entries, and the reserve rule sets a floor of 20, or 23
-with the count that the RTL uses now (see Reserve).
+The sub-queue depth ``QUEUE_DEPTH`` is the sizing parameter. The plan set it at
+32, and the first synthesis counted cells to set it between 24 and 32 nearest
+50,000 standard cells. Depth 32 gave 75,797 cells and depth 24 gave 64,355 (65,787 with the reset
+bypass cells of the final RTL), so
+we set 24, the edge of the range, and the block stays 29% above 50,000 (see
+Implementation figures). The payload organization below serves at most 32
+entries, and the reserve rule sets a least depth of 20 (see Reserve).
 
 Pipelines
 ---------
@@ -905,24 +907,29 @@ multiplexers of 32 inputs. Mapped onto nine-input cells these could take about
 1,600 of them, or 4,800 changes. If the count approaches the limit, synthesis
 keeps these cells out by its don't-use list, at some cost in area.
 
-Planned values
---------------
+Implementation figures
+----------------------
 
-These figures are fixed by the implementation. Until then the value here is
-planned.
+These figures come from the implementation. Each names the run that gave it
+(the run table of the repository).
 
-================== ============== ==============================================
-figure             planned        set by
-================== ============== ==============================================
-``QUEUE_DEPTH``    32             first synthesis, nearest 50,000 cells, 24 to 32
-standard cells     about 50,000   first synthesis
-cell area          about 7,400    first synthesis, then the outline
-                   um2
-outline            die about      floorplan script from the first synthesis,
-                   295 x 74 um    frozen at RTL freeze
-``R``              18             the RTL's count, which releases a load a cycle
-                                  later and uses 21
-flops              about 14,000   first synthesis, then the chain lengths
-                   and 200
-clock latency      about 200 ps   clock tree run
-================== ============== ==============================================
+================== ================= ==========================================
+figure             value             run
+================== ================= ==========================================
+``QUEUE_DEPTH``    24                synthesis trials at 24, 27 and 32
+standard cells     65,787            synthesis of the current RTL at depth 24
+cell area          9,609 um2         the same synthesis
+flip-flops         11,425            the same synthesis
+outline            die 323.62 x      floorplan of that netlist
+                   81.00 um, core
+                   321.46 x 78.84 um
+``R``              18                the RTL's dispatch floor
+scan chains        7 of 1,615 to     placement ``place-depth24``
+                   1,618 flops, 1 of
+                   102
+================== ================= ==========================================
+
+No figure here is signed off. The cell count stays above the planned 50,000
+because the depth range ends at 24. We added no logic to reach a size and cut
+no function. The largest unit is the dispatch buffer, whose two oldest loads
+for each bank are read from 24 entries every cycle.
