@@ -97,6 +97,10 @@ standard cells, cell area               85,549, 15,473 um2 (61%)
 SLVT share                              2.8%
 ======================================= ====================================
 
+On this layout ``signoff run --only slack,electrical`` passed both checks: setup +48.1 ps at SS (the dispatch
+buffer's ready bits and a bank's wakeup), hold +16.1 ps at FF and +42.1 ps at SS, in both modes. The clocks check
+was not run again on it.
+
 Not checked
 -----------
 
