@@ -116,7 +116,7 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) eq
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 	@test -n "$(OWN_CHECKS)" || { echo "signoff: the project's own checks are not listed yet (OWN_CHECKS)" >&2; exit 1; }
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLISTS="$(SYNTH_DIR)/lis.v $(FINAL_NETLIST)"
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that

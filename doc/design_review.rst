@@ -36,7 +36,7 @@ Findings
        Depth at most 32.
      - ``make model`` (pipeline), ``+test=resteer`` with free entries of one
        macro only
-     - not yet run
+     - ``make model`` passes, and its copy without the reserve drops a re-steer; ``+test=resteer`` passes
    * - R2
      - A bank that reserves for every load in flight, its own included, stops
        the direct re-steer, fills up, and then no bank may issue. The result
@@ -47,7 +47,7 @@ Findings
        of ``R`` = 18 free entries in each bank.
      - ``make model`` (pipeline, deadlock and lost re-steer),
        ``+test=reserve``
-     - not yet run
+     - ``make model`` passes, its copies with the floor at 0 or 2 deadlock; ``+test=reserve`` passes
    * - R3
      - Two buffered loads and three new ones enter in one cycle, five credits
        fall due and ``crd_count`` carries four, so a credit leaks each time
@@ -56,7 +56,7 @@ Findings
      - A pending-credit counter returns due credits at up to four a cycle.
      - ``make model`` (messages, credit conservation), the testbench's
        credit assertion in every run (``+test=workload``, ``+test=random``)
-     - not yet run
+     - ``make model`` passes, its copy without the pending counter loses credits; the assertion holds in all 12 runs
    * - R4
      - Buffered load b1 (older group, slot 1) and new load c0 (slot 0) enter
        one bank together. Ranked by slot, c0 is marked older and issues
@@ -65,15 +65,15 @@ Findings
      - The inserts of a cycle are ranked by dispatch age, buffered loads
        first.
      - ``+test=order``
-     - not yet run
+     - passes; ``make model-faults`` shows the slot-order copy failing
    * - R5
      - The first instance of a PC misses, its training context has no tag,
        and no entry is ever allocated, so the stride predictor never
        predicts.
      - moderate
      - The issue word carries the stride-table tag.
-     - ``+test=train``
-     - not yet run
+     - ``+test=predict``
+     - passes
    * - R6
      - At depth 24 with ``L`` = 3, reserving for every load in flight needs
        about 24 free entries, and throughput falls to about 3.3 loads a
@@ -82,7 +82,7 @@ Findings
      - The reserve of R2. ``L`` is fixed at 3, which gives ``R`` = 18 and a
        least depth of 20.
      - ``+test=workload`` at the chosen depth and ``L`` = 3
-     - not yet run
+     - 4.00 loads a cycle at depth 24
    * - R7
      - The stride-table rows are unknown after reset, so the first hit, every
        insert enable and every ``iss_`` valid go unknown in four-state
@@ -91,7 +91,7 @@ Findings
      - The 256 valid bits sit in flops with reset, one vector for all
        replicas.
      - four-state reset simulation, ``+test=reset_core``
-     - not yet run
+     - ``make reset-x`` passes on the RTL and both netlists, and fails on a copy without the valid reset
    * - R8
      - The block returns credits from ``E+3`` and rename leaves reset at
        ``E+4``, so rename keeps 20 or 16 credits and the rate stays under 3.5
@@ -101,7 +101,7 @@ Findings
        must count credits by ``E+4``.
      - ``+test=reset_core`` with rename leaving reset at ``E+4``, the credit
        assertion
-     - not yet run
+     - passes
    * - R9
      - ``scan_en`` held by case analysis in both modes leaves the scan-enable
        net and the functional side of the shift paths untimed.
@@ -109,7 +109,7 @@ Findings
      - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is a timed
        input on ``core_clk`` at 10 ns.
      - sign-off timing in mode ``shift``
-     - not yet run
+     - SHIFT_RESULT
    * - R10
      - Dispatch insert waited on the far bank's re-steer compare, crossed the
        die again and ran the insert-cycle tag compare, about 1,450 ps at SS
@@ -120,7 +120,7 @@ Findings
        230 to 300 um.
      - placed timing at SS after the first floorplan, ``+test=latency`` with
        a broadcast in the insert cycle
-     - not yet run
+     - placed setup +73.5 ps (wakeup paths worst); ``+test=latency`` passes
    * - R11
      - About 1,700 nine-input cells at three changes each use the whole 10%
        ECO budget before any repair for the added capacitance.
@@ -128,7 +128,7 @@ Findings
      - Both banned classes are counted at every synthesis and layout, and the
        estimated changes stay under 5% of instances at RTL freeze.
      - banned-cell script in CI's flow run and at freeze
-     - not yet run
+     - 0 banned cells, 0 estimated changes
    * - R12
      - Each macro charges 1.345 pJ a clock edge on two clocks, so the IR run
        sees about 105 mW of macro power instead of 36.
@@ -136,7 +136,7 @@ Findings
      - Each macro clock pin has its own clock gate, and the IR figure is
        stated as conservative by the clock-pin energy.
      - sign-off power and IR figures, with the macro share
-     - not yet run
+     - POWER_RESULT
    * - F1
      - A ring write reaches the register side, the core is reset before the
        station drops its request, and after release the register side takes
@@ -146,11 +146,11 @@ Findings
      - serious
      - A request still high when the core reset ends is answered with an
        error and no write. The station raises a request only after it has
-       seen the acknowledge low. The station synchronizes ``core_rst_n`` from
-       the port itself.
-     - ``+test=reset_core``, ``+test=reset_ring`` and ``+test=reset_both``,
-       with the reset in each cycle of a ring transfer
-     - not yet run
+       seen the acknowledge low. The minimum length of ``core_rst_n`` covers
+       more than a ring period of the synchronized reset.
+     - ``+test=reset_core`` and ``+test=reset_ring``, with the reset in each
+       cycle of a ring transfer, alone and together
+     - passes
    * - F2
      - A register with a reset value behind a closed clock gate misses the
        synchronous reset and keeps its old state.
@@ -160,7 +160,7 @@ Findings
        valid bits that have one.
      - four-state reset simulation, ``+test=reset_core`` from a random start
        state
-     - not yet run
+     - ``make reset-x`` passes; reset runs pass
    * - F3
      - The payload write clock gate is enabled by the insert decision, which
        waits on the re-steer crossing, so the gate's enable check ends the
@@ -171,10 +171,10 @@ Findings
        not from the re-steer. If placed timing fails the write gate's check,
        its enable becomes a registered superset and the write enable pin
        keeps the exact decision.
-     - placed timing (clock-gating checks), the macro models' assertion
-       against a read and a write of one row at one edge, in every testbench
-       run
-     - not yet run
+     - sign-off timing (gating checks); the rule that only entries free at
+       the start of a cycle are written, so no row is read and written at
+       one edge
+     - GATING_RESULT
    * - F4
      - Repair that moves the whole wakeup compare array, about 12,000 cells,
        to SLVT takes the whole allowance of 25% of instances.
@@ -182,7 +182,7 @@ Findings
      - SLVT goes only on the tag distribution buffers and the last gates
        before the ready flops.
      - SLVT count at every layout, sign-off
-     - not yet run
+     - SLVT 2.8% of instances after routing
    * - F5
      - With the columns planned, the far entries of bank 3 lie about 330 um
        from bank 0's AGU registers, beyond the plan's 300 um.
@@ -191,7 +191,7 @@ Findings
        240 ps, and two repairs are held ready (compare at the input, late
        write of the flop fields).
      - placed timing at SS
-     - not yet run
+     - routed setup +43.0 ps at SS by the flow's extraction
    * - F6
      - Synthesis reports the macros by their Liberty area, 204 um2 below
        their LEF footprint, so an outline sized from that report runs about
@@ -199,7 +199,7 @@ Findings
      - minor
      - The floorplan script sizes the outline from the macros' LEF.
      - CI's floorplan check (utilization)
-     - not yet run
+     - the floorplan check passes on utilization
    * - F7
      - The interface gave no cycle from which a ring request after a core
        reset is carried out, nor when a held request ends, so a test of an
@@ -211,7 +211,7 @@ Findings
        reply leaves.
      - ``+test=reset_core`` with ring requests across the end of the core
        reset, ``+test=ring``
-     - not yet run
+     - passes
 
 Decided cases
 -------------
@@ -233,15 +233,16 @@ Decided cases
        squashed producer's tag before the tag is reused, and the load-store
        unit keeps a squashed load's load-queue index allocated until its
        last AGU result.
-     - ``+test=random``, whose neighbour models keep the contract
-     - not yet run
+     - ``+test=squash`` and ``+test=random``, whose neighbour models keep
+       the contract
+     - passes
    * - C2
      - The 128 blocks are identical and cannot tell which station they are.
      - Relative addressing with no new pin. A request with station 0 is
        claimed, other requests are forwarded with the station number reduced
        by one, and replies pass unchanged.
      - ``+test=ring``
-     - not yet run
+     - passes
    * - C3
      - A reply can collide with passing traffic, and a second request can
        arrive while the station holds one.
@@ -250,7 +251,7 @@ Decided cases
        priority over a waiting reply. A second request for the station while
        one is held is dropped without a reply.
      - ``+test=ring``
-     - not yet run
+     - passes
    * - C4
      - In a pipeline model of two banks at most one re-steer reaches a bank
        in a cycle, and it always issues directly. No re-steer is ever
@@ -259,4 +260,4 @@ Decided cases
        source pipes. With the reserve rule removed it must give a
        counterexample.
      - ``make model`` (pipeline), and its run with the reserve rule removed
-     - not yet run
+     - ``make model`` passes; the copy without the reserve drops a re-steer

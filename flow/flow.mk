@@ -80,10 +80,12 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 check-banned: $(PLACED_NETLIST)
 	tclsh scripts/banned_cells.tcl $(SYNTH_DIR)/lis.v
 	tclsh scripts/banned_cells.tcl $(PLACED_NETLIST)
+	$(if $(wildcard $(FINAL_NETLIST)),tclsh scripts/banned_cells.tcl $(FINAL_NETLIST))
 
 check-slvt: $(PLACED_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_DIR)/lis.v
 	tclsh scripts/slvt_share.tcl $(PLACED_NETLIST)
+	$(if $(wildcard $(FINAL_NETLIST)),tclsh scripts/slvt_share.tcl $(FINAL_NETLIST))
 
 # CHECK SELF-TEST
 # Each check gets inputs made bad on purpose from the good ones, and must fail on every one of them.
