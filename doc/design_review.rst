@@ -109,7 +109,7 @@ Findings
      - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is a timed
        input on ``core_clk`` at 10 ns.
      - sign-off timing in mode ``shift``
-     - SHIFT_RESULT
+     - whole sign-off: shift setup +3,279 ps, hold +16.1 ps at FF, sdc and constrained pass
    * - R10
      - Dispatch insert waited on the far bank's re-steer compare, crossed the
        die again and ran the insert-cycle tag compare, about 1,450 ps at SS
@@ -136,7 +136,7 @@ Findings
      - Each macro clock pin has its own clock gate, and the IR figure is
        stated as conservative by the clock-pin energy.
      - sign-off power and IR figures, with the macro share
-     - POWER_RESULT
+     - 79.1 mW, of it 64.4 mW in the macros; IR drop 0.91% (estimate on typical macro views)
    * - F1
      - A ring write reaches the register side, the core is reset before the
        station drops its request, and after release the register side takes
@@ -174,7 +174,7 @@ Findings
      - sign-off timing (gating checks); the rule that only entries free at
        the start of a cycle are written, so no row is read and written at
        one edge
-     - GATING_RESULT
+     - whole sign-off slack passes, gating checks included
    * - F4
      - Repair that moves the whole wakeup compare array, about 12,000 cells,
        to SLVT takes the whole allowance of 25% of instances.
@@ -191,7 +191,7 @@ Findings
        240 ps, and two repairs are held ready (compare at the input, late
        write of the flop fields).
      - placed timing at SS
-     - routed setup +43.0 ps at SS by the flow's extraction
+     - routed setup +48.1 ps at SS in the whole sign-off
    * - F6
      - Synthesis reports the macros by their Liberty area, 204 um2 below
        their LEF footprint, so an outline sized from that report runs about

@@ -737,7 +737,8 @@ Outline
 ~~~~~~~
 
 The outline is a 4:1 rectangle at 50% utilization of cells and macros, and it
-is fixed at RTL freeze. Signals route on M1 to M7, and M8 and M9 carry power.
+is fixed at RTL freeze. Signals route on M2 to M7 and clocks on M4 to M7,
+since M1 holds the cells' pins and rails, and M8 and M9 carry power.
 
 ============================== ================= =======================
 item                           area (um2)        source
@@ -929,7 +930,20 @@ scan chains        7 of 1,615 to     placement ``place-depth24``
                    102
 ================== ================= ==========================================
 
-No figure here is signed off. The cell count stays above the planned 50,000
+RTL freeze
+----------
+
+The RTL is frozen at commit c539896. At that commit synthesis gives 65,787
+standard cells and 11,425 flip-flops at depth 24. The floorplan at 50%
+utilization of cells and macros gives a die of 323.62 x 81.00 um (26,213 um2)
+around a core of 321.46 x 78.84 um (25,344 um2), and this outline is fixed from
+here on. The netlist has no nine-input AO, AOI, OA or OAI cell and no SLVT
+adder, so the estimated ECO changes are 0, against the limit of 5% of
+instances. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded in the run records.
+
+The block is not signed off yet, since one floorplan check is still missed
+and the kit update's ECO has not been made. The cell count stays above the planned 50,000
 because the depth range ends at 24. We added no logic to reach a size and cut
 no function. The largest unit is the dispatch buffer, whose two oldest loads
 for each bank are read from 24 entries every cycle.

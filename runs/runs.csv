@@ -23,3 +23,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023,route-pin-edge-bands,detailed route,33,0,9,0,0,15193,83546
 024,eco-shift-reset-hold,eco,33,0,17,0,0,15291,84800
 025,route-after-reset-bypass,eco,43,0,16,0,0,15473,85549
+026,signoff-first-routed,sign-off,48,0,16,0,0,12295,85549
