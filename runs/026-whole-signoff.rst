@@ -93,3 +93,15 @@ Not run here: the project's own checks, which ``make signoff`` runs after
 the command (scan shift, four-state reset, floorplan, banned cells, SLVT).
 Each passed on the same layout by hand, except the floorplan check's
 orientation item, which stays listed in signoff/pending.
+
+Second run, with --record
+-------------------------
+
+``signoff run signoff/lis.toml -j 8 --record`` on the same layout wrote
+``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS lis: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures equal those above. The block is still not signed off, because the
+floorplan check's orientation item fails (signoff/pending) and the kit
+update's ECO has not been made.

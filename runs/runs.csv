@@ -24,3 +24,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024,eco-shift-reset-hold,eco,33,0,17,0,0,15291,84800
 025,route-after-reset-bypass,eco,43,0,16,0,0,15473,85549
 026,signoff-first-routed,sign-off,48,0,16,0,0,12295,85549
+027,signoff-record,sign-off,48,0,16,0,0,12295,85549
