@@ -152,6 +152,31 @@ foreach {west east} $stride_insts {
   set x [expr {$x + $stride_width}]
 }
 
+# READ LOGIC
+# Left free, the placer pulled one replica's read multiplexer into the next replica's channel, where its wires
+# crossed a macro and the pins faced away from it. The cells that read a replica's macros are held in its own
+# channel by an inclusive region, which other cells may still use.
+foreach {west east} $stride_insts channel $channels replica {0 1 2 3} {
+  lassign $channel west_x east_x
+  set region [odb::dbRegion_create $block stride_read_$replica]
+  odb::dbBox_create $region [expr {round(($west_x + $macro_halo) * $dbu)}] [expr {round($y * $dbu)}] \
+    [expr {round(($east_x - $macro_halo) * $dbu)}] [expr {round($core_uy * $dbu)}]
+  set group [odb::dbGroup_create $region stride_read_$replica]
+  set readers {}
+  foreach name [list $west $east] {
+    foreach term [[$block findInst $name] getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      foreach reader [[$term getNet] getITerms] {
+        set cell [$reader getInst]
+        if {[[$cell getMaster] isBlock] || [dict exists $readers [$cell getName]]} continue
+        dict set readers [$cell getName] 1
+        $group addInst $cell
+      }
+    }
+  }
+  puts "floorplan: [dict size $readers] cells read stride-table replica $replica, held in its channel"
+}
+
 # PAYLOAD
 # The two macros of a bank stand on the south edge at a quarter and three quarters of the bank's column, facing its
 # middle for now, with rows wide enough for taps on both sides. The macros at the core's ends stand flush with it.
