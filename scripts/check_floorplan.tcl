@@ -91,6 +91,22 @@ set order_ok [expr {[lindex $bank_span 0 1] <= [lindex $bank_span 1 0] && [linde
   $stride_east <= [lindex $bank_span 2 0] && [lindex $bank_span 2 1] <= [lindex $bank_span 3 0]}]
 report bank_order $order_ok "payload macros of banks 0 and 1 west of the stride table, 2 and 3 east"
 
+# The registers and clock gates of a bank keep its name after synthesis. The median x of each bank's lies west of the
+# stride table for banks 0 and 1 and east of it for banks 2 and 3, in bank order, as its macros do.
+set bank_median {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set xs [lsort -real [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [bank_of [lindex [split [$inst getName] .] 0]] != $bank} continue
+    microns [center_x [$inst getBBox]]
+  }]]
+  lappend bank_median [expr {[llength $xs] ? [lindex $xs [expr {[llength $xs] / 2}]] : -1.0}]
+}
+lassign $bank_median median_0 median_1 median_2 median_3
+set cells_ok [expr {$median_0 >= 0 && $median_0 < $median_1 && $median_1 < [microns $stride_west] && \
+  [microns $stride_east] < $median_2 && $median_2 < $median_3}]
+report bank_cells $cells_ok [format "median x of the named cells of banks 0 to 3: %.1f %.1f | %.1f %.1f um, stride table %.1f to %.1f um" \
+  $median_0 $median_1 $median_2 $median_3 [microns $stride_west] [microns $stride_east]]
+
 # A macro's pins face its logic: of the cells on its own signal nets (those that reach no other macro) beside it,
 # within its height and within orientation_reach of its sides, the far side holds at most 1.5 times as many as the
 # side of its pin edge. A near tie is no fault, since a replica's read logic may spread into the next channel.

@@ -31,6 +31,21 @@ $cell setLocation [expr {[$box xMin] - [[$cell getMaster] getWidth]}] [$box yMin
 write_fault cell_in_halo
 $cell setLocation $cell_x $cell_y
 
+# BANK 0 EAST OF THE STRIDE TABLE
+# The named cells of bank 0 move by 200 um, into the east half, and back.
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [bank_of [lindex [split [$inst getName] .] 0]] != 0} continue
+  lappend moved [list $inst {*}[$inst getLocation]]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 200 * [$block getDbUnitsPerMicron]}] $y
+}
+write_fault bank_cells
+foreach entry $moved {
+  lassign $entry inst x y
+  $inst setLocation $x $y
+}
+
 # PORT ON THE WRONG EDGE AND LAYER
 set pin [lindex [[$block findBTerm {dsp_valid[0]}] getBPins] 0]
 set shape [lindex [$pin getBoxes] 0]
