@@ -25,3 +25,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025,route-after-reset-bypass,eco,43,0,16,0,0,15473,85549
 026,signoff-first-routed,sign-off,48,0,16,0,0,12295,85549
 027,signoff-record,sign-off,48,0,16,0,0,12295,85549
+028,stride-read-regions,placement,82,0,,0,,11677,80802
