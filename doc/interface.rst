@@ -315,9 +315,12 @@ Ordering and arbitration
 - Reserve: every bank keeps a free entry for each non-replay load issued by
   another bank whose AGU result has not yet been taken. A non-replay issue from
   a bank waits while another bank lacks that room, and such a cycle is counted
-  in RESSTALL. Dispatch enters a bank only while the bank keeps at least ``R``
-  free entries after the insert, so that a bank full of waiting loads does not
-  stop the others. The specification gives ``R``.
+  in RESSTALL. Dispatch enters a bank only while the bank's registered free
+  count, less the loads that dispatch inserts there in the same cycle, stays at
+  or above ``R``, so that a bank full of waiting loads does not stop the others.
+  Re-steers inserted in the same cycle are not counted against the floor, so a
+  dispatched load can enter beside a re-steer at ``R`` + 1 free entries and
+  leave ``R`` - 1. The specification gives ``R`` and the exact rule.
 
 Resets
 ------

@@ -170,6 +170,8 @@ module lis_tb;
   end
 
   // BENCH STATE OF THE CORE SIDE
+  localparam int QUEUE_DEPTH = 24;
+
   typedef struct {
     longint  due;
     word_t   word;
@@ -1369,6 +1371,99 @@ module lis_tb;
     core_wait(24);
   endtask
 
+  // Ready loads in the banks after the given one, dispatched together, whose AGU results name that bank.
+  function automatic lis_group resteer_sources(int bank, int count, longint earliest);
+    lis_group group;
+    group = new();
+    group.earliest = earliest;
+    for (int k = 1; k <= count; k++) begin
+      int source;
+      source = (bank + k) % BANKS;
+      group.loads[source] = make_load(2, bank);
+      group.loads[source].base_arch = 5'(24 + source);
+      group.loads[source].disp = '0;
+    end
+    dispatch_queue.push_back(group);
+    return group;
+  endfunction
+
+  task automatic wait_resteers(int bank, lis_group group);
+    longint result_cycle;
+    result_cycle = -1;
+    foreach (group.loads[s]) begin
+      if (group.loads[s] == null) continue;
+      wait_retired(group.loads[s]);
+      if (result_cycle < 0) result_cycle = group.loads[s].result_cycle;
+      else if (group.loads[s].result_cycle != result_cycle)
+        fail($sformatf("bank %0d: re-steers in AGU cycles %0d and %0d, expected one", bank, result_cycle,
+                       group.loads[s].result_cycle));
+    end
+  endtask
+
+  // A waiting load enters a bank in the cycle of two re-steers into it (attempt 1), or a cycle before or after
+  // them. The bank holds waiting loads in all but one of its places above the floor, so this load takes the
+  // insert that the re-steers leave, in an entry that dispatch alone never reaches. The first held load then
+  // leaves, a younger load enters alone, and three re-steers arrive as both loads wake.
+  task automatic resteer_beside_dispatch(int bank);
+    logic [7:0] tag_held[$];
+    logic [7:0] tag_first;
+    logic [7:0] tag_low;
+    logic [7:0] tag_pair;
+    lis_load older;
+    lis_load younger;
+    lis_group group;
+    longint meet;                          // insert cycle of the re-steers
+
+    // waiting loads one above the floor
+    tag_first = new_pending_tag();
+    for (int i = 0; i < QUEUE_DEPTH - RESERVE_FLOOR - 1; i++) begin
+      tag_low = new_pending_tag();
+      if (i > 0) tag_held.push_back(new_pending_tag());
+      bank_pair(bank, tag_low, i == 0 ? tag_first : tag_held[$]);
+      wake_now(tag_low);
+    end
+
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      // two re-steers and a waiting load
+      tag_pair = new_pending_tag();
+      group = resteer_sources(bank, 2, cycle + 4);
+      meet = group.earliest + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
+      older = tagged_load(tag_pair);
+      older.base_arch = 5'(24 + bank);
+      older.disp = '0;
+      push_one(older, 0, meet - INSERT_CYCLE + attempt - 1);
+      wait_dispatched();
+      wait_resteers(bank, group);
+
+      // first held load out, younger load in
+      wake_now(tag_first);
+      younger = tagged_load(tag_pair);
+      younger.base_arch = 5'(24 + bank);
+      younger.disp = '0;
+      push_one(younger, 0);
+      wait_dispatched();
+      core_wait(8);
+
+      // three re-steers inserted as both wake
+      group = resteer_sources(bank, 3, cycle + 4);
+      meet = group.earliest + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
+      schedule_wake(tag_pair, meet);
+      wait_dispatched();
+      wait_resteers(bank, group);
+      wait_retired(older);
+      wait_retired(younger);
+
+      // its place refilled
+      tag_low = new_pending_tag();
+      tag_first = new_pending_tag();
+      bank_pair(bank, tag_low, tag_first);
+      wake_now(tag_low);
+    end
+    schedule_wake(tag_first, cycle + 1);
+    foreach (tag_held[i]) schedule_wake(tag_held[i], cycle + 1);
+    drain();
+  endtask
+
   task automatic test_order();
     logic [7:0] tag;
     lis_group groups[4];
@@ -1465,6 +1560,10 @@ module lis_tb;
       void'(push_group(loads[0], loads[1], loads[2], loads[3]));
     end
     drain(8000);
+
+    // a waiting load beside two re-steers, without training
+    csr_write(ADDR_CTRL, 32'h2);
+    for (int b = 0; b < BANKS; b++) resteer_beside_dispatch(b);
     check_counters(1'b0);
   endtask
 
