@@ -16,8 +16,10 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_FLAGS := -exit -no_init -no_splash -threads 4
 
+PNR_HOOKS := tools/layout_hooks.tcl
+
 # $(call pnr_command,SCRIPT,LOG)
-pnr_command = $(PNR) $(PNR_FLAGS) -log $(2) $(1)
+pnr_command = FLOW_HOOKS=$(PNR_HOOKS) $(PNR) $(PNR_FLAGS) -log $(2) $(1)
 
 # SIMULATION
 SIM := poppy
