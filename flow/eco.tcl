@@ -30,8 +30,7 @@ set_mode flow
 # EXTRACTED TIMING
 # The kit has one set of extraction rules, which sign-off uses at both corners.
 set extraction_rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set summary [open $reports_dir/eco_summary.rpt w]
@@ -55,11 +54,11 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
   check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
   global_route -end_incremental
   detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
-  puts $summary "router markers after the round: [finish_route]"
+  puts $summary "router markers after the round: [finish_routing]"
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   write_db $results_dir/9_eco.odb
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  extract_for_timing $extraction_rules
   foreach scene {slow fast shift_slow shift_fast} {
     puts $summary [format "after:  %-10s setup %8.1f ps, hold %6.1f ps" $scene [sta::worst_slack -max -scene $scene] \
       [sta::worst_slack -min -scene $scene]]

@@ -22,16 +22,12 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 }
 
 # CHECKS
-# The router's check prints its count, so the count is read from its output.
 set summary [open $reports_dir/final_summary.rpt w]
 global_connect
 check_supplies
 check_placement -verbose -report_file_name $reports_dir/final_check_placement.rpt
-with_output_to_variable check_text { detailed_route -check_only -output_drc $reports_dir/final_drc.rpt }
-if {![regexp {Number of violations = (\d+)} $check_text -> markers]} {
-  error "the router's check printed no count"
-}
-set wiring_faults [check_wiring]
+set markers [routing_markers $reports_dir/final_drc.rpt]
+set wiring_faults [wiring_faults]
 set antennas [check_antennas -report_file $reports_dir/final_antennas.rpt]
 puts $summary "router markers $markers, wiring faults $wiring_faults, antenna violations $antennas"
 if {$markers || $wiring_faults} {
@@ -54,7 +50,7 @@ write_verilog -remove_cells $filler_masters $results_dir/final.v
 
 # EXTRACTED TIMING
 set extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 write_spef $results_dir/final.spef
 
 foreach {corner check} {slow max fast min slow min} {

@@ -1,6 +1,6 @@
 PNR_DIR := build/pnr
 PNR_LOGS := $(PNR_DIR)/logs
-PNR_COMMON := flow/settings.tcl tools/tools.mk
+PNR_COMMON := flow/settings.tcl tools/tools.mk $(PNR_HOOKS)
 PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR)
 
 PLACED_DEF := $(PNR_DIR)/6_place.def
@@ -64,7 +64,7 @@ picture: doc/images/placement.png
 
 doc/images/placement.png: $(PLACED_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
+	QT_QPA_PLATFORM=offscreen FLOW_HOOKS=$(PNR_HOOKS) FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
 	  timeout 300 openroad -gui -no_splash -no_init -threads 4 flow/picture.tcl > $(PNR_LOGS)/picture.log 2>&1
 	test -s $@
 
@@ -177,6 +177,6 @@ layout-picture: doc/images/layout.png
 
 doc/images/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
+	QT_QPA_PLATFORM=offscreen FLOW_HOOKS=$(PNR_HOOKS) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
 	  timeout 300 openroad -gui -no_splash -no_init -threads 2 flow/layout_picture.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
 	test -s $@

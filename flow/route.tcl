@@ -74,7 +74,7 @@ check_antennas -report_file $reports_dir/route_antennas.rpt
 # DETAILED ROUTE
 # The router's last markers go to its own finishing pass. Whatever remains is counted here and stops the final stage.
 detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
-set markers [finish_route]
+set markers [finish_routing]
 
 # FILL
 # Every row is filled, as the layout checks want. Filler cells carry only the supply rails, so they go in after

@@ -64,6 +64,11 @@ set sync_search_depth 1
 set place_density 0.62
 set setup_margin 0.0
 
+# TOOL HOOKS
+# The layout tool's own commands and options stand behind the procedures of the hooks file that its make include
+# names.
+source $::env(FLOW_HOOKS)
+
 # INPUTS AND OUTPUTS
 set results_dir $::env(FLOW_RESULTS)
 set reports_dir $results_dir/reports
