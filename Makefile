@@ -34,6 +34,7 @@ SYNTH_DIR := build/synth
 -include flow/flow.mk
 -include model/murphi/model.mk
 -include tools/bench.mk
+-include eco/eco.mk
 
 # SYNTHESIS
 SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
@@ -117,6 +118,7 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
 	@test -n "$(OWN_CHECKS)" || { echo "signoff: the project's own checks are not listed yet (OWN_CHECKS)" >&2; exit 1; }
 	$(MAKE) $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLISTS="$(SYNTH_DIR)/lis.v $(FINAL_NETLIST)"
+	$(MAKE) eco-signoff
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
