@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 8
 
 # CORNERS
 # Setup is repaired at SS and hold at FF in one session. The register files have a typical view only, which
@@ -17,11 +16,106 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# COLUMNS
+# A bank's column is centred on its two payload macros, and neighbouring bank columns meet halfway between their
+# facing macros. The front end takes the rest, in the middle, in two halves: as one column its 3,470 registers
+# spread over 60 ps below their tap, and the routed setup slack was +9 ps against +38 ps with two. The register
+# ring shares bank 0's column.
+set payload_edges {{} {} {} {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $payload_macro} continue
+  set bank [bank_of [$inst getName]]
+  if {$bank < 0 || $bank > 3} { error "payload macro [$inst getName] names no bank" }
+  set box [$inst getBBox]
+  lset payload_edges $bank [lsort -real [concat [lindex $payload_edges $bank] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]]
+}
+foreach edges $payload_edges {
+  if {[llength $edges] != 4} { error "expected 2 $payload_macro macros in each bank" }
+}
+set bank_1_middle [expr {([lindex $payload_edges 1 0] + [lindex $payload_edges 1 end]) / 2}]
+set bank_2_middle [expr {([lindex $payload_edges 2 0] + [lindex $payload_edges 2 end]) / 2}]
+set west_boundary [expr {([lindex $payload_edges 0 end] + [lindex $payload_edges 1 0]) / 2}]
+set east_boundary [expr {([lindex $payload_edges 2 end] + [lindex $payload_edges 3 0]) / 2}]
+set front_west [expr {2 * $bank_1_middle - $west_boundary}]
+set front_east [expr {2 * $bank_2_middle - $east_boundary}]
+set column_edges [list [expr {[$core xMin] / double($dbu)}] $west_boundary $front_west \
+  [expr {($front_west + $front_east) / 2}] $front_east $east_boundary [expr {[$core xMax] / double($dbu)}]]
+if {$column_edges ne [lsort -real $column_edges]} { error "columns out of order: $column_edges" }
+set columns {bank0 bank1 front_west front_east bank2 bank3}
+puts "cts: column edges [lmap x $column_edges { format %.2f $x }]"
+
+# CLOCK GATES
+# Each gate moves to the middle of the registers that it drives, so that it joins their column and its own branch
+# stays short. The placer had left some gates 100 um from their registers, and those branches set the latency.
+# A gate of a single register-file clock pin stays beside its macro.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    set term
+  }]
+  if {[llength $loads] < 2} continue
+  set x 0
+  set y 0
+  foreach term $loads {
+    set box [[$term getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+}
+
+# TAPS
+# A tap on the core's middle row at the centre of each column drives every sink of the clock port's net that lies
+# in that column. The taps are kept untouched, so that the tree builder buffers the trunk from the port to them
+# and builds and balances each column below its tap. Left free, it rebuilt over them and moved them.
+set tap_cell BUFx12f_ASAP7_75t_R
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set middle_row [expr {[$core yMin] + ([$core dy] / 2 / $row_height) * $row_height}]
+set clock_net [[$block findBTerm core_clk] getNet]
+set last_column [expr {[llength $columns] - 1}]
+set column_sinks {}
+foreach term [$clock_net getITerms] {
+  set box [[$term getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set column 0
+  while {$column < $last_column && $x >= [lindex $column_edges $column+1]} { incr column }
+  dict lappend column_sinks $column $term
+}
+set column 0
+foreach name $columns {
+  if {![dict exists $column_sinks $column]} { error "column $name holds no sink of core_clk" }
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  $tap_net setSigType CLOCK
+  foreach term [dict get $column_sinks $column] {
+    $term disconnect
+    $term connect $tap_net
+  }
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm Y] connect $tap_net
+  set x [expr {([lindex $column_edges $column] + [lindex $column_edges $column+1]) / 2}]
+  $tap setLocation [expr {round($x * $dbu) - [$tap_master getWidth] / 2}] $middle_row
+  $tap setPlacementStatus PLACED
+  puts "cts: tap $name at x [format %.2f $x], [llength [dict get $column_sinks $column]] sinks"
+  incr column
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells clock_tap_*]
+estimate_parasitics -placement
+
 # REGISTER-FILE CLOCK PINS
 # A register-file clock pin that shares a net with registers would get a tree of its own from the builder, clocked
 # well ahead of the registers. Such pins are taken off before the tree and put back on the net after it.
 set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {[[$term getMTerm] getSigType] ne "CLOCK" && [[$term getMTerm] getName] ni {wclk rclk}} continue
@@ -43,8 +137,8 @@ puts "cts: [llength $macro_clock_pins] register-file clock pins share a net with
 # Skew is bounded, since the port budgets count from the mean arrival and sign-off holds port registers within 30 ps
 # of it. The slew aim at SS keeps the clock pins well under the 60 ps limit at the typical corner.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew 25 -max_slew 55 \
-  -apply_ndr root_only
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -apply_ndr root_only \
+  {*}[clock_tree_limits 25 55]
 
 foreach pair $macro_clock_pins {
   lassign $pair term net
@@ -89,3 +183,59 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {capacitance slew fanout net} -format full_clock_expanded > $reports_dir/cts_hold_paths.rpt
 report_design_area > $reports_dir/cts_area.rpt
+
+# TAPS AND TRUNK
+# Each register is counted under the tap that its clock passes, and the trunk is every cell from the port to a tap.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+proc tap_above {net} {
+  set passed {}
+  while {![info exists ::tap_of_net([$net getName])]} {
+    lappend passed [$net getName]
+    set cell [driver_of $net]
+    if {$cell eq "" || [string match clock_tap_* [$cell getName]]} {
+      set ::tap_of_net([$net getName]) [expr {$cell eq "" ? "none" : [$cell getName]}]
+      break
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    set net [$input getNet]
+  }
+  set tap $::tap_of_net([$net getName])
+  foreach name $passed { set ::tap_of_net($name) $tap }
+  return $tap
+}
+set taps_report [open $reports_dir/cts_taps.rpt w]
+dict for {corner pins} [::clock_arrival::sinks core_clk] {
+  set latencies {}
+  dict for {pin time} $pins {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    set tap [tap_above [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    dict lappend latencies $tap $time
+    dict lappend latencies all $time
+  }
+  foreach tap [concat [lmap name $columns { string cat clock_tap_ $name }] none all] {
+    if {![dict exists $latencies $tap]} continue
+    set times [dict get $latencies $tap]
+    puts $taps_report [format "%-5s %-16s registers %5d, latency %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+      $corner $tap [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
+}
+foreach name $columns {
+  set cell [$block findInst clock_tap_$name]
+  set path {}
+  while {$cell ne ""} {
+    set box [$cell getBBox]
+    set path [linsert $path 0 [format "%s %s (%.1f, %.1f)" [$cell getName] [[$cell getMaster] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+    set cell [driver_of [[$cell findITerm A] getNet]]
+  }
+  puts $taps_report "trunk to clock_tap_$name: [join $path {, }]"
+}
+close $taps_report
