@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
 # TAPS
 # A tap on the core's middle row at the centre of each column drives every sink of the clock port's net that lies
 # in that column. The taps are kept untouched, so that the tree builder buffers the trunk from the port to them
-# and builds and balances each column below its tap. Left free, it rebuilt over them and moved them.
+# and builds and balances each column below its tap. Left free, it rebuilt over them and moved them. A tap's net
+# takes a name of its own, since a netlist can't give a cell and a wire one name.
 set tap_cell BUFx12f_ASAP7_75t_R
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -92,7 +93,7 @@ set column 0
 foreach name $columns {
   if {![dict exists $column_sinks $column]} { error "column $name holds no sink of core_clk" }
   set tap [odb::dbInst_create $block $tap_master clock_tap_$name]
-  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_net_$name]
   $tap_net setSigType CLOCK
   foreach term [dict get $column_sinks $column] {
     $term disconnect
