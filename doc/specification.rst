@@ -870,6 +870,14 @@ Clock tree
 
 - ``core_clk`` enters at the middle of the north edge. A trunk runs along the
   long axis with a tap for each bank column, and each column has its own tree.
+  The taps are BUFx12f cells on the core's middle row, one at the centre of
+  each bank column and one in each half of the front end, six in all. The
+  front end is split because its 3,470 registers under one tap arrived over a
+  spread of 60 ps. The register ring shares bank 0's tap.
+- Every sink of the clock pin's net is moved to the tap of its column. The taps
+  are then fixed, and the tree builder buffers the trunk from the pin to them
+  and builds and balances each column below its tap, gated branches included.
+  Each clock gate is first moved to the middle of the registers that it drives.
 - The macros' clock pins hang on the register tree behind their own clock
   gates.
 - Clock gates serve the data fields of each entry, which are written only on an
@@ -882,7 +890,8 @@ Clock tree
 - Clock-pin slew stays at or below 60 ps at the typical corner, the sign-off's
   bar for ASAP7.
 - The insertion delay comes from the clock tree run, and the estimates above
-  assume about 200 ps.
+  assume about 200 ps. The routed tree has a mean latency of 345 ps at SS,
+  240 ps at TT and 182 ps at FF (run 029), and the port budgets count from it.
 
 Kit update and ECO
 ------------------
