@@ -26,3 +26,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026,signoff-first-routed,sign-off,48,0,16,0,0,12295,85549
 027,signoff-record,sign-off,48,0,16,0,0,12295,85549
 028,stride-read-regions,placement,82,0,,0,,11677,80802
+029,clock-trunk-six-taps,eco,38,0,13,0,0,15549,85585
+030,signoff-trunk,sign-off,52,0,7,0,0,12371,85585
