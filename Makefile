@@ -119,6 +119,7 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(OWN_CHECKS)" || { echo "signoff: the project's own checks are not listed yet (OWN_CHECKS)" >&2; exit 1; }
 	$(MAKE) $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLISTS="$(SYNTH_DIR)/lis.v $(FINAL_NETLIST)"
 	$(MAKE) eco-signoff
+	$(MAKE) handoff eco-handoff
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that

@@ -26,6 +26,14 @@ SPEF       extracted parasitics
 SDC        constraints for modes ``func`` and ``shift``
 ========== ====================================================================
 
+``make handoff`` writes these views of the signed-off layout, and ``make
+eco-handoff`` those of the ECO, whose timing views and SPEF come from the
+updated extraction rules. Each Liberty view is written with its corner alone
+loaded, from the constraints without their input driving cells, since a driver
+would be counted into every arc. The views leave out the path exceptions that
+name ``-through`` or ``-to`` points, so they can be tighter than the block at
+its crossings and reset inputs.
+
 Clocks
 ------
 
@@ -40,8 +48,10 @@ clock        pin      ``func``         ``shift``        notes
 
 - The port budgets below count from the mean clock arrival at the block's port
   registers, not from the clock pin. The block's insertion delay from its clock
-  pin to that mean arrival is reported with each delivery. It is planned at
-  about 200 ps, and the chip's clock tree balances it against the neighbours'.
+  pin to that mean arrival is reported with each delivery. It was planned at
+  about 200 ps and is 345 ps at SS, 241 ps at TT and 183 ps at FF on the
+  signed-off layout (sign-off's mean arrival). The chip's clock tree balances
+  it against the neighbours'.
 - Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 - The block has no generated or divided clock, and it forwards no clock.
 

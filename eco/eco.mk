@@ -53,3 +53,13 @@ FROZEN_CELLS = $(shell echo 'source scripts/netlist_cells.tcl; puts [tcl::mathop
 
 eco-signoff: $(SYNTH_DIR)/lis.v $(FROZEN_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 4 -D frozen_cells=$(FROZEN_CELLS)
+
+# HAND-OFF VIEWS
+# The ECO's views are timed with the updated extraction rules.
+.PHONY: eco-handoff
+
+eco-handoff: $(HANDOFF_DIR)/eco/lis.lef
+
+$(HANDOFF_DIR)/eco/lis.lef: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_VIEWS) flow/handoff.tcl
+	$(call handoff_views,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.v,$(KIT_DIR)/rcx_patterns.rules,$(HANDOFF_DIR)/eco)
+	cp $(ECO_DIR)/final.gds $(HANDOFF_DIR)/eco/lis.gds

@@ -180,3 +180,32 @@ doc/images/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOOKS=$(PNR_HOOKS) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
 	  timeout 300 openroad -gui -no_splash -no_init -threads 2 flow/layout_picture.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
 	test -s $@
+
+# HAND-OFF VIEWS
+# LEF, Liberty at each corner, netlist, SPEF and SDC of a routed database. The timing views come from a copy of the
+# constraints without the input drivers, which would otherwise be counted into every arc of the views.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+.PHONY: handoff
+
+# $(call handoff_views,DATABASE,NETLIST,RULES,OUT_DIR)
+define handoff_views
+	@mkdir -p $(4)/logs
+	sed '/^set_driving_cell/d' $(SDC) > $(4)/views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  FLOW_RESULTS=$(4) FLOW_SDC=$(4)/views.sdc FLOW_DATABASE=$(1) FLOW_RULES=$(3) FLOW_CORNER=$$corner \
+	    FLOW_HANDOFF=$(4) $(call pnr_command,flow/handoff.tcl,$(4)/logs/views_$$corner.log) > /dev/null \
+	    || { grep -E '^(Error|\[ERROR)' $(4)/logs/views_$$corner.log | tail -n 20; exit 1; }; \
+	done
+	cp $(2) $(4)/lis.v
+	cp $(SDC) $(4)/lis.sdc
+	rm $(4)/views.sdc
+	@ls $(4)
+endef
+
+handoff: $(HANDOFF_DIR)/frozen/lis.lef
+
+$(HANDOFF_DIR)/frozen/lis.lef: $(PNR_DIR)/final.odb $(FINAL_GDS) flow/handoff.tcl
+	$(call handoff_views,$(PNR_DIR)/final.odb,$(FINAL_NETLIST),$(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_DIR)/frozen)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/frozen/lis.gds
