@@ -28,3 +28,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 028,stride-read-regions,placement,82,0,,0,,11677,80802
 029,clock-trunk-six-taps,eco,38,0,13,0,0,15549,85585
 030,signoff-trunk,sign-off,52,0,7,0,0,12371,85585
+031,kit-update-eco,sign-off,36,0,13,0,0,12371,85587
