@@ -32,7 +32,7 @@ cells to the plan's order, with a planted fault for it in the self-test.
 A second trial also held each bank's named cells in its column by a region. Its
 trial placement left several payload macros with almost no logic beside them, and
 the one macro that it turned then broke the power grid's halo check (PDN-0008),
-so it was dropped. With the channel regions alone the banks landed in their
+so it was dropped (row 032 of the run table). With the channel regions alone the banks landed in their
 columns.
 
 Results

@@ -47,6 +47,6 @@ mean latency at SS                        399.7       345.4       346.5
 largest register clock-pin slew at TT     41.3        46.0        41.3
 ========================================= =========== =========== ===========
 
-We keep six taps. The plan's trunk costs 33 ps of setup slack against the
+The five-tap and builder's-tree layouts are rows 033 and 034 of the run table, and the six-tap layout row 029. We keep six taps. The plan's trunk costs 33 ps of setup slack against the
 builder's own tree on this placement. The margin that is left covers the kit
 update (about 13 ps on the wakeup path, run 026's layout) with 20 ps to spare.

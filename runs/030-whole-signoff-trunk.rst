@@ -6,7 +6,7 @@ We ran ``signoff run signoff/lis.toml -j 6 --record`` on the layout that
 (the flow of commit 31654b7, RTL frozen at c539896). It took 67 minutes, most of it in
 the slow-corner timing sessions of the clocks check. It ended in SIGNOFF PASS, with
 28 checks passed and the record written to ``runs/signoff.csv``. A first start
-of the run was stopped, because the tap cells and their nets shared names, which
+of the run (row 035 of the run table) was stopped, because the tap cells and their nets shared names, which
 the netlist readers refuse (the scan-shift simulation showed it first). The nets
 were renamed and the layout rebuilt, with the same figures.
 

@@ -21,7 +21,7 @@ FF from +13.4 to +13.1 ps in the flow's timing. Hold was under the ECO's margin 
     start cells moved: 2, nets routed again: 10
     router markers 0 after the route, 0 in the final check, wiring faults 0
 
-A first ``--only frozen`` run failed on placement, because two of the resized
+A first ``--only frozen`` run (row 036 of the run table) failed on placement, because two of the resized
 hold buffers had outgrown their sites and moved by about 7 um. The frozen table
 now excepts the frozen flow's hold buffers, with the reason, and every other
 start cell, the macros among them, must keep its place.

@@ -29,3 +29,8 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 029,clock-trunk-six-taps,eco,38,0,13,0,0,15549,85585
 030,signoff-trunk,sign-off,52,0,7,0,0,12371,85585
 031,kit-update-eco,sign-off,36,0,13,0,0,12371,85587
+032,bank-regions-trial-failed,power grid,,,,,,,
+033,clock-five-taps,eco,9,0,13,0,0,15510,85585
+034,clock-builder-tree-same-placement,eco,71,0,15,0,0,15334,
+035,signoff-stopped-tap-name-clash,sign-off,,,,,,,85585
+036,eco-frozen-placement-failed,sign-off,,,,,,,85587
