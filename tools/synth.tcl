@@ -85,7 +85,7 @@ report_checks -path_count 20 > $out_dir/paths.txt
 report_cell_usage > $out_dir/cell_usage.txt
 
 # CELL COUNT
-set counts [dict create standard 0 macro 0 RVT 0 LVT 0 SLVT 0 registers 0 clock_gates 0 nine_input 0 slvt_adders 0]
+set counts [dict create standard 0 macro 0 RVT 0 LVT 0 SLVT 0 registers 0 clock_gates 0 nine_input 0 nine_input_inverting 0 slvt_adders 0]
 set area 0.0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
@@ -109,12 +109,16 @@ foreach cell [get_cells *] {
   if {[regexp {^(AO|AOI|OA|OAI)333} $master]} {
     dict incr counts nine_input
   }
+  if {[regexp {^(AOI|OAI)333} $master]} {
+    dict incr counts nine_input_inverting
+  }
   if {[regexp {^(FA|HA|MAJ|MAJI)[x0-9p]+_ASAP7_75t_SL$} $master]} {
     dict incr counts slvt_adders
   }
 }
 set standard [dict get $counts standard]
-set eco_changes [expr {3 * [dict get $counts nine_input] + [dict get $counts slvt_adders]}]
+set eco_changes [expr {3 * [dict get $counts nine_input] + [dict get $counts nine_input_inverting] + \
+  [dict get $counts slvt_adders]}]
 set report [open $out_dir/cells.txt w]
 puts $report "queue_depth $queue_depth"
 dict for {name value} $counts {
