@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] netlist_cells.tcl]
 
 # The kit update bans the nine-input AO, AOI, OA and OAI cells in every Vt, and the SLVT full-adder, half-adder
-# and majority cells. Replacing a nine-input cell takes about three changes and an SLVT adder cell one, and the
-# estimate must stay under 5% of the standard-cell instances.
+# and majority cells. Replacing a nine-input cell takes three changes, four for an inverting one, and an SLVT adder
+# cell one. The estimate must stay under 5% of the standard-cell instances.
 set path [lindex $argv 0]
 if {[catch {netlist_cells $path} counts]} {
   puts "banned_cells: FAIL: $counts"
@@ -10,6 +10,7 @@ if {[catch {netlist_cells $path} counts]} {
 }
 set total 0
 set nine_input 0
+set inverting 0
 set adders 0
 set found {}
 dict for {cell count} $counts {
@@ -18,6 +19,7 @@ dict for {cell count} $counts {
   if {[regexp {^(AOI|OAI|AO|OA)([0-9]+)x} $cell -> family groups]} {
     if {[tcl::mathop::+ {*}[split $groups {}]] == 9} {
       incr nine_input $count
+      if {[string index $family end] eq "I"} { incr inverting $count }
       set banned 1
     }
   }
@@ -27,10 +29,10 @@ dict for {cell count} $counts {
   }
   if {$banned} { lappend found "$cell $count" }
 }
-set changes [expr {3 * $nine_input + $adders}]
+set changes [expr {3 * $nine_input + $inverting + $adders}]
 set budget [expr {0.05 * $total}]
-puts [format "banned_cells: %s: %d standard cells, %d nine-input AO/AOI/OA/OAI, %d SLVT adder cells" \
-  $path $total $nine_input $adders]
+puts [format "banned_cells: %s: %d standard cells, %d nine-input AO/AOI/OA/OAI (%d inverting), %d SLVT adder cells" \
+  $path $total $nine_input $inverting $adders]
 if {[llength $found]} { puts "banned_cells: [join $found {, }]" }
 set verdict [expr {$changes <= $budget ? "PASS" : "FAIL"}]
 puts [format "banned_cells: %s: estimated ECO changes %d against %.0f (5%% of the instances)" $verdict $changes $budget]

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000 standard cells
+cells = 66000                       # planned standard cells at QUEUE_DEPTH 24; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3.0
@@ -132,3 +132,15 @@ max = 7
 [[goal]]
 figure = "bench_replay_issue_cycles"
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: a 4:1 die of 323.62 x 81.00 um, sized for 50% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 26212.0
+max = 26214.5
+
+[[goal]]
+figure = "die_width_um"
+min = 323.60
+max = 323.64
