@@ -7,6 +7,32 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL" && $site ne ""} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_width [expr {$die_width - 2*$core_margin}]
+set core_height [expr {$die_height - 2*$core_margin}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 0.001 || abs($rows * $row_height - $core_height) > 0.001} {
+  error "floorplan: core $core_width x $core_height um is not whole sites and rows"
+}
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+# Starting utilization of the netlist placed here, macros by their LEF footprint
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,37 +44,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# Die height from a 4:1 die around a core of that area: (4h - 2m)(h - 2m) = core area.
-set m $core_margin
-set a $outline_aspect
-set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)*($a + 1) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL" && $site ne ""} break
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {int(round(($die_height - 2*$m) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2*$m}]
-set die_height [expr {$core_height + 2*$m}]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-set core [$block getCoreArea]
-set core_lx [expr {double([$core xMin]) / $dbu}]
-set core_ly [expr {double([$core yMin]) / $dbu}]
-set core_ux [expr {double([$core xMax]) / $dbu}]
-set core_uy [expr {double([$core yMax]) / $dbu}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $die_width $die_height]
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: die %.3f x %.2f um, core %.3f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $die_width $die_height [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 # COLUMNS
 # A bank is the hierarchy that holds its two payload macros, whose names give its number. Each bank gets a column
@@ -155,7 +154,7 @@ foreach {west east} $stride_insts {
 # READ LOGIC
 # Left free, the placer pulled one replica's read multiplexer into the next replica's channel, where its wires
 # crossed a macro and the pins faced away from it. The cells that read a replica's macros are held in its own
-# channel by an inclusive region, which other cells may still use.
+# channel by a region. The placer closes a region that holds cells to all other cells, whatever its type.
 foreach {west east} $stride_insts channel $channels replica {0 1 2 3} {
   lassign $channel west_x east_x
   set region [odb::dbRegion_create $block stride_read_$replica]
@@ -174,7 +173,21 @@ foreach {west east} $stride_insts channel $channels replica {0 1 2 3} {
       }
     }
   }
-  puts "floorplan: [dict size $readers] cells read stride-table replica $replica, held in its channel"
+  # The clock gates of the two macros join them, since the region is closed to other cells and the gates belong
+  # at the clock pins, which face the channel.
+  foreach name [list $west $east] {
+    foreach term [[$block findInst $name] getITerms] {
+      if {[[$term getMTerm] getName] ni {wclk rclk} || [$term getNet] eq "NULL"} continue
+      foreach driver [[$term getNet] getITerms] {
+        set cell [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match ICG* [[$cell getMaster] getName]]} continue
+        if {[dict exists $readers [$cell getName]]} continue
+        dict set readers [$cell getName] 1
+        $group addInst $cell
+      }
+    }
+  }
+  puts "floorplan: [dict size $readers] cells read or clock stride-table replica $replica, held in its channel"
 }
 
 # PAYLOAD
@@ -316,9 +329,11 @@ foreach names $payload_insts {
     if {[$box xMax] == [$core xMax]} { set orientation R0 }
     puts "floorplan: $name has $west cells west and $east east, faces [expr {$orientation eq "R0" ? "west" : "east"}]"
     if {$orientation ne [$inst getOrient]} {
+      set x [$box xMin]
+      set y [$box yMin]
       $inst setPlacementStatus PLACED
       $inst setOrient $orientation
-      $inst setLocation [$box xMin] [$box yMin]
+      $inst setLocation $x $y
       $inst setPlacementStatus FIRM
     }
   }

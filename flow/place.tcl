@@ -3,11 +3,49 @@ source [file join [file dirname [info script]] settings.tcl]
 read_libraries
 set step $::env(FLOW_PLACE_STEP)
 
+# A placement by wire length alone put bank 1 east of the stride table, away from its macros and pins, and the scan
+# chains, stitched from it, then held it there. The first placement therefore starts with the named cells of each
+# bank (its registers and clock gates) spread over the bank's column and held there while the rest of the logic
+# finds its first places, and then goes on with all cells free.
+proc place_from_bank_columns {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set prefixes [bank_prefixes]
+  set held {}
+  dict for {bank column} [bank_columns] {
+    lassign $column west_x east_x
+    set prefix [dict get $prefixes $bank]
+    set cells [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [string first $prefix [$inst getName]] != 0} continue
+      set inst
+    }]
+    set rows [expr {[$core dy] / $row_height}]
+    set per_row [expr {int(ceil(double([llength $cells]) / $rows))}]
+    set pitch [expr {round(($east_x - $west_x - 2.0) * $dbu / $per_row)}]
+    set index 0
+    foreach inst $cells {
+      set x [expr {round(($west_x + 1.0) * $dbu) + ($index % $per_row) * $pitch}]
+      set y [expr {[$core yMin] + ($index / $per_row) * $row_height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      incr index
+    }
+  }
+  puts "place: [llength $held] named bank cells held in their columns for the first places"
+  global_placement -density $::place_density -skip_nesterov_place
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_placement -density $::place_density -incremental {*}$args
+}
+
 # FIRST PLACEMENT
 # A placement by wire length alone, from which the scan chains are stitched by location.
 if {$step eq "global"} {
   read_db $results_dir/3_scan.odb
-  global_placement -density $place_density
+
+  place_from_bank_columns
   write_db $results_dir/4_global.odb
   exit
 }

@@ -22,9 +22,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set buffer_cell BUFx4_ASAP7_75t_R
 
 # Repairs use what synthesis may use (the make variable DONT_USE_CELLS), and add no clock gate.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *333* FA*_SL MAJ*_SL}
-if {[info exists ::env(DONT_USE_CELLS)]} { set dont_use_cells $::env(DONT_USE_CELLS) }
-lappend dont_use_cells ICG*
+if {![info exists ::env(DONT_USE_CELLS)]} { error "settings.tcl: DONT_USE_CELLS is not set" }
+set dont_use_cells [concat $::env(DONT_USE_CELLS) ICG*]
 
 # Signals and clocks stay on M7 and below, since M8 and M9 carry the supply mesh. M1 holds the cells' pins and
 # rails, so routing starts on M2.
@@ -33,8 +32,9 @@ set clock_layers M4-M7
 set top_signal_layer M7
 
 # FLOORPLAN
-set core_utilization 0.50 ;# cells and macros of the synthesized netlist over the core
-set outline_aspect 4.0 ;# die width over height
+# The outline is fixed at RTL freeze: a 4:1 die sized for 50% starting utilization of the frozen netlist.
+set die_width 323.622 ;# 5,953 sites and the margins
+set die_height 81.0 ;# 292 rows and the margins
 set core_margin 1.08 ;# die edge to core, four rows
 set macro_halo 1.0 ;# rows kept clear around every macro
 set stride_channel 16.0 ;# channel between the two macros of a replica, wide enough for tapped rows
@@ -78,6 +78,52 @@ set_thread_count 4
 proc bank_of {name} {
   if {[regexp $::bank_regexp $name -> bank]} { return $bank }
   return -1
+}
+
+# {bank {west east}} in microns: a bank's column is centred on its two payload macros, and neighbouring columns
+# meet halfway between their facing macros. Bank 0's column reaches the core's west edge and bank 3's its east edge.
+proc bank_columns {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set edges {{} {} {} {}}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::payload_macro} continue
+    set bank [bank_of [$inst getName]]
+    if {$bank < 0 || $bank > 3} { error "payload macro [$inst getName] names no bank" }
+    set box [$inst getBBox]
+    lset edges $bank [lsort -real [concat [lindex $edges $bank] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]]
+  }
+  foreach pair $edges {
+    if {[llength $pair] != 4} { error "expected 2 $::payload_macro macros in each bank" }
+  }
+  set west_boundary [expr {([lindex $edges 0 end] + [lindex $edges 1 0]) / 2}]
+  set east_boundary [expr {([lindex $edges 2 end] + [lindex $edges 3 0]) / 2}]
+  set middle_1 [expr {([lindex $edges 1 0] + [lindex $edges 1 end]) / 2}]
+  set middle_2 [expr {([lindex $edges 2 0] + [lindex $edges 2 end]) / 2}]
+  dict create \
+    0 [list [expr {[$core xMin] / double($dbu)}] $west_boundary] \
+    1 [list $west_boundary [expr {2 * $middle_1 - $west_boundary}]] \
+    2 [list [expr {2 * $middle_2 - $east_boundary}] $east_boundary] \
+    3 [list $east_boundary [expr {[$core xMax] / double($dbu)}]]
+}
+
+# {bank prefix}: the hierarchy that holds a bank's two payload macros, which its registers' names begin with.
+proc bank_prefixes {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::payload_macro} continue
+    dict lappend names [bank_of [$inst getName]] [$inst getName]
+  }
+  set prefixes {}
+  foreach bank {0 1 2 3} {
+    lassign [lsort [dict get $names $bank]] first second
+    set common $first
+    while {[string first $common $second] != 0} { set common [string range $common 0 end-1] }
+    dict set prefixes $bank [string range $common 0 [expr {max([string last . $common], [string last / $common])}]]
+  }
+  return $prefixes
 }
 
 proc read_libraries {} {

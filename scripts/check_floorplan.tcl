@@ -27,8 +27,9 @@ set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 
 # SETTINGS
-report settings_utilization [expr {$core_utilization == 0.5}] "core utilization target $core_utilization"
-report settings_outline [expr {$outline_aspect == 4.0}] "outline aspect $outline_aspect"
+# Outline fixed at RTL freeze
+report settings_outline [expr {abs($die_width - 323.62) <= 0.005 && $die_height == 81.0}] \
+  "die $die_width x $die_height um"
 report settings_chains [expr {$core_chains == 7}] "$core_chains chains on core_clk and one on ring_clk"
 proc layer_number {name} { expr {[regexp {^M([0-9]+)$} $name -> number] ? $number : 99} }
 foreach {kind range} [list signal $signal_layers clock $clock_layers] {
@@ -52,11 +53,13 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set utilization [expr {$netlist_area / ($core_width * $core_height)}]
-report utilization [expr {$netlist_cells > 0 && abs($utilization - $core_utilization) <= 0.02}] \
+report utilization [expr {$netlist_cells > 0 && abs($utilization - 0.5) <= 0.02}] \
   [format "%d cells and macros of %.0f um2 in a core of %.2f x %.2f um: %.1f%%" \
     $netlist_cells $netlist_area $core_width $core_height [expr {100 * $utilization}]]
-set aspect [expr {double([$die xMax] - [$die xMin]) / ([$die yMax] - [$die yMin])}]
-report outline [expr {abs($aspect - $outline_aspect) <= 0.05}] [format "die aspect %.3f" $aspect]
+set die_x [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_y [microns [expr {[$die yMax] - [$die yMin]}]]
+report outline [expr {abs($die_x - $die_width) < 0.001 && abs($die_y - $die_height) < 0.001 && \
+  abs($die_x / $die_y - 4.0) <= 0.05}] [format "die %.3f x %.3f um, aspect %.3f" $die_x $die_y [expr {$die_x / $die_y}]]
 
 # MACROS
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
