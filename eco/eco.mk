@@ -52,7 +52,7 @@ FROZEN_NETLIST := build/pnr/final.v
 FROZEN_CELLS = $(shell echo 'source scripts/netlist_cells.tcl; puts [tcl::mathop::+ {*}[dict values [netlist_cells $(FROZEN_NETLIST)]]]' | tclsh)
 
 eco-signoff: $(SYNTH_DIR)/lis.v $(FROZEN_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j 4 -D frozen_cells=$(FROZEN_CELLS)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D frozen_cells=$(FROZEN_CELLS)
 
 # HAND-OFF VIEWS
 # The ECO's views are timed with the updated extraction rules.

@@ -19,6 +19,10 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+# The port budgets count from the register nearest the mean clock arrival, so the wires are extracted before the
+# constraints are read.
+extract_for_timing $platform_dir/rcx_patterns.rules
+
 # MODES
 # Both of sign-off's modes are loaded at both corners, so that every repair sees functional and scan-shift paths.
 # The kit's own layer RC, which read_constraints sources, is replaced by the updated one once both are read.
@@ -138,7 +142,7 @@ foreach inst [$block getInsts] {
 # The logic stays as it was frozen: sizes, buffers and Vt change, but no pin is swapped and no cone rebuilt, and no
 # cell that the repair leaves as it is moves.
 set setup_margin 5
-set hold_margin 15 ;# as in the frozen flow, for the reset path that sign-off reads 10 ps worse
+set hold_margin 15 ;# as in the frozen flow, since sign-off's extraction reads hold at FF worse than here
 repair_keeping_logic $setup_margin $hold_margin
 
 # LEGALIZATION

@@ -10,6 +10,12 @@ foreach lib $slow_lib_files {
 }
 read_db $results_dir/8_route.odb
 set ::clock_tree_built 1
+
+# EXTRACTED WIRES
+# The kit has one set of extraction rules, which sign-off uses at both corners. The wires are extracted before the
+# constraints are read, since the port budgets count from the register nearest the extracted mean clock arrival.
+set extraction_rules $platform_dir/rcx_patterns.rules
+extract_for_timing $extraction_rules
 set_mode flow
 read_constraints
 set_wire_rc -clock -layer M5
@@ -27,10 +33,7 @@ define_scene shift_slow -mode shift -liberty $slow_lib_files
 define_scene shift_fast -mode shift -liberty [lmap lib $slow_lib_files { string map {_SS_ _FF_} $lib }]
 set_mode flow
 
-# EXTRACTED TIMING
-# The kit has one set of extraction rules, which sign-off uses at both corners.
-set extraction_rules $platform_dir/rcx_patterns.rules
-extract_for_timing $extraction_rules
+# TIMING BEFORE
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set summary [open $reports_dir/eco_summary.rpt w]
@@ -43,7 +46,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 # A round opens only on a setup miss or a hold slack under the margin, in either mode. Cells that the repair adds or
 # resizes are placed beside their old sites, and only the nets that they touch are routed again.
 set setup_margin 5
-set hold_margin 15 ;# the reset path read 10 ps worse in sign-off's extraction than here
+set hold_margin 15 ;# sign-off's extraction read hold at FF about 5 ps worse than here (run 037)
 if {$setup_before < 0 || $hold_before < $hold_margin} {
   remove_fillers
   global_route -start_incremental

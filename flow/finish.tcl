@@ -12,8 +12,6 @@ foreach lib $slow_lib_files {
 }
 read_db $results_dir/9_eco.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 # PIN-EDGE BANDS
 # The M5 bands that the routing stage put over the macros' pin edges only guided the router.
@@ -52,6 +50,11 @@ write_verilog -remove_cells $filler_masters $results_dir/final.v
 set extraction_rules $platform_dir/rcx_patterns.rules
 extract_for_timing $extraction_rules
 write_spef $results_dir/final.spef
+
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read only once
+# the extracted wires are in. Read before them, they took a register that lay 2 ps off the extracted mean at FF.
+read_constraints
+set_propagated_clock [all_clocks]
 
 foreach {corner check} {slow max fast min slow min} {
   puts $summary [format "%-5s %s slack %.1f ps" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
