@@ -169,9 +169,38 @@ module lis_tb;
     end
   end
 
-  // BENCH STATE OF THE CORE SIDE
-  localparam int QUEUE_DEPTH = 24;
+  // QUEUE DEPTH
+  // Each run reads the default of QUEUE_DEPTH from rtl/lis.sv. The bench may not override the design's parameters
+  // or reach inside dut, and the netlists of gate-level runs have no parameters to refer to.
+  int queue_depth = 0;
 
+  function automatic int design_queue_depth(string path);
+    int file;
+    int at;
+    int value;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) return 0;
+    value = 0;
+    while (value == 0 && $fgets(line, file) > 0) begin
+      at = -1;
+      for (int i = 0; i + 11 <= line.len(); i++)
+        if (line.substr(i, i + 10) == "QUEUE_DEPTH") begin
+          at = i + 11;
+          break;
+        end
+      if (at < 0) continue;
+      while (at < line.len() && (line[at] == " " || line[at] == "=")) at++;
+      while (at < line.len() && line[at] >= "0" && line[at] <= "9") begin
+        value = 10 * value + (line[at] - "0");
+        at++;
+      end
+    end
+    $fclose(file);
+    return value;
+  endfunction
+
+  // BENCH STATE OF THE CORE SIDE
   typedef struct {
     longint  due;
     word_t   word;
@@ -867,7 +896,7 @@ module lis_tb;
 
   function automatic bit core_idle();
     bit idle;
-    idle = dispatch_queue.size() == 0 && board.live_count() == 0 && wake_list.size() == 0 && rename.held == 24;
+    idle = dispatch_queue.size() == 0 && board.live_count() == 0 && wake_list.size() == 0 && rename.held == CREDIT_POOL;
     for (int b = 0; b < BANKS; b++) if (agu_queue[b].size() > 0) idle = 0;
     return idle;
   endfunction
@@ -1265,10 +1294,10 @@ module lis_tb;
     end
     dispatched = 50 - dispatch_queue.size();
     capacity = dispatched - CREDIT_POOL;
-    $display("note: bank 0 took %0d waiting loads (QUEUE_DEPTH - %0d with R = %0d), and %0d wait in the dispatch buffer",
-             capacity, RESERVE_FLOOR, RESERVE_FLOOR, CREDIT_POOL);
-    if (capacity + RESERVE_FLOOR < 24 || capacity + RESERVE_FLOOR > 32)
-      fail($sformatf("bank 0 took %0d waiting loads, outside 24 - R to 32 - R", capacity));
+    $display("note: bank 0 took %0d waiting loads (QUEUE_DEPTH %0d less R = %0d), and %0d wait in the dispatch buffer",
+             capacity, queue_depth, RESERVE_FLOOR, CREDIT_POOL);
+    if (capacity != queue_depth - RESERVE_FLOOR)
+      fail($sformatf("bank 0 took %0d waiting loads, expected %0d", capacity, queue_depth - RESERVE_FLOOR));
 
     // full dispatch buffer
     csr_write(ADDR_SNAPSHOT, 32'h0);
@@ -1294,7 +1323,7 @@ module lis_tb;
     check_counters(1'b0, 1, 0);
 
     // three re-steers a cycle at the floor
-    if (capacity < 1 || capacity > 14) capacity = 6;
+    capacity = queue_depth - RESERVE_FLOOR;
     tag_full = new_pending_tag();
     full.delete();
     for (int i = 0; i < capacity; i++) begin
@@ -1349,16 +1378,26 @@ module lis_tb;
   endtask
 
   // AGE ORDER
-  // Two waiting loads for one bank, by the base value of register 24 + bank.
-  task automatic bank_pair(int bank, logic [7:0] older_tag, logic [7:0] younger_tag);
+  // A waiting load for one bank, by the base value of register 24 + bank.
+  function automatic lis_load bank_load(int bank, logic [7:0] tag);
+    lis_load load;
+    load = tagged_load(tag);
+    load.base_arch = 5'(24 + bank);
+    load.disp = '0;
+    return load;
+  endfunction
+
+  // Two waiting loads for one bank, in one group or in two.
+  task automatic bank_pair(int bank, logic [7:0] older_tag, logic [7:0] younger_tag, bit apart = 1'b0);
     lis_load loads[2];
-    loads[0] = tagged_load(older_tag);
-    loads[1] = tagged_load(younger_tag);
-    foreach (loads[i]) begin
-      loads[i].base_arch = 5'(24 + bank);
-      loads[i].disp = '0;
+    loads[0] = bank_load(bank, older_tag);
+    loads[1] = bank_load(bank, younger_tag);
+    if (apart) begin
+      push_one(loads[0], 0);
+      push_one(loads[1], 0);
+    end else begin
+      void'(push_group(loads[0], loads[1], null, null));
     end
-    void'(push_group(loads[0], loads[1], null, null));
     wait_dispatched();
     core_wait(8);
     foreach (loads[i])
@@ -1400,67 +1439,62 @@ module lis_tb;
     end
   endtask
 
-  // A waiting load enters a bank in the cycle of two re-steers into it (attempt 1), or a cycle before or after
-  // them. The bank holds waiting loads in all but one of its places above the floor, so this load takes the
-  // insert that the re-steers leave, in an entry that dispatch alone never reaches. The first held load then
-  // leaves, a younger load enters alone, and three re-steers arrive as both loads wake.
-  task automatic resteer_beside_dispatch(int bank);
+  // FILL AND DRAIN
+  // Waiting loads hold all but one of a bank's places above the floor, and another waiting load enters beside
+  // two re-steers, in their insert cycle or a cycle before or after it. The held loads come as pairs whose older
+  // load leaves, as pairs whose younger load leaves, or as single loads of which every other one leaves, so that
+  // the loads take different entries whatever free entry an insert takes. The oldest held load then leaves, a
+  // younger load enters alone, and every waiting load wakes as re-steers start to arrive two or three a cycle.
+  // One of them each cycle is issued directly, and the others fill the bank until the reserve holds them back.
+  task automatic fill_and_drain(int bank, int pattern, int offset, int width);
     logic [7:0] tag_held[$];
-    logic [7:0] tag_first;
-    logic [7:0] tag_low;
+    logic [7:0] tag_leave;
     logic [7:0] tag_pair;
     lis_load older;
     lis_load younger;
     lis_group group;
-    longint meet;                          // insert cycle of the re-steers
+    lis_group stream[$];
+    longint start;
+    longint meet;                          // insert cycle of the first re-steers
 
-    // waiting loads one above the floor
-    tag_first = new_pending_tag();
-    for (int i = 0; i < QUEUE_DEPTH - RESERVE_FLOOR - 1; i++) begin
-      tag_low = new_pending_tag();
-      if (i > 0) tag_held.push_back(new_pending_tag());
-      bank_pair(bank, tag_low, i == 0 ? tag_first : tag_held[$]);
-      wake_now(tag_low);
+    // waiting loads one place above the floor
+    for (int i = 0; i < queue_depth - RESERVE_FLOOR - 1; i++) begin
+      tag_leave = new_pending_tag();
+      tag_held.push_back(new_pending_tag());
+      case (pattern)
+        0: bank_pair(bank, tag_leave, tag_held[$]);
+        1: bank_pair(bank, tag_held[$], tag_leave);
+        default: bank_pair(bank, tag_leave, tag_held[$], 1'b1);
+      endcase
+      wake_now(tag_leave);
     end
 
-    for (int attempt = 0; attempt < 3; attempt++) begin
-      // two re-steers and a waiting load
-      tag_pair = new_pending_tag();
-      group = resteer_sources(bank, 2, cycle + 4);
-      meet = group.earliest + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
-      older = tagged_load(tag_pair);
-      older.base_arch = 5'(24 + bank);
-      older.disp = '0;
-      push_one(older, 0, meet - INSERT_CYCLE + attempt - 1);
-      wait_dispatched();
-      wait_resteers(bank, group);
+    // a waiting load beside two re-steers
+    tag_pair = new_pending_tag();
+    group = resteer_sources(bank, 2, cycle + 4);
+    meet = group.earliest + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
+    older = bank_load(bank, tag_pair);
+    push_one(older, 0, meet - INSERT_CYCLE + offset);
+    wait_dispatched();
+    wait_resteers(bank, group);
 
-      // first held load out, younger load in
-      wake_now(tag_first);
-      younger = tagged_load(tag_pair);
-      younger.base_arch = 5'(24 + bank);
-      younger.disp = '0;
-      push_one(younger, 0);
-      wait_dispatched();
-      core_wait(8);
+    // oldest held load out, younger load in
+    wake_now(tag_held.pop_front());
+    younger = bank_load(bank, tag_pair);
+    push_one(younger, 0);
+    wait_dispatched();
+    core_wait(8);
 
-      // three re-steers inserted as both wake
-      group = resteer_sources(bank, 3, cycle + 4);
-      meet = group.earliest + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
-      schedule_wake(tag_pair, meet);
-      wait_dispatched();
-      wait_resteers(bank, group);
-      wait_retired(older);
-      wait_retired(younger);
-
-      // its place refilled
-      tag_low = new_pending_tag();
-      tag_first = new_pending_tag();
-      bank_pair(bank, tag_low, tag_first);
-      wake_now(tag_low);
-    end
-    schedule_wake(tag_first, cycle + 1);
-    foreach (tag_held[i]) schedule_wake(tag_held[i], cycle + 1);
+    // as many re-steer inserts as the bank has entries, as every waiting load wakes
+    start = cycle + 4;
+    for (int g = 0; g < queue_depth / (width - 1); g++) stream.push_back(resteer_sources(bank, width, start + g));
+    meet = start + DISPATCH_ISSUE_CYCLES + agu_latency + 1;
+    schedule_wake(tag_pair, meet);
+    foreach (tag_held[i]) schedule_wake(tag_held[i], meet);
+    wait_dispatched();
+    foreach (stream[g]) wait_resteers(bank, stream[g]);
+    wait_retired(older);
+    wait_retired(younger);
     drain();
   endtask
 
@@ -1561,9 +1595,17 @@ module lis_tb;
     end
     drain(8000);
 
-    // a waiting load beside two re-steers, without training
+    // banks filled and drained, without training
+    // The load pipe answers in 1 to 3 cycles here, because a shorter pipe leaves fewer loads pending in the
+    // reserve, which then lets more re-steers into the bank.
     csr_write(ADDR_CTRL, 32'h2);
-    for (int b = 0; b < BANKS; b++) resteer_beside_dispatch(b);
+    for (int b = 0; b < BANKS; b++)
+      for (int pattern = 0; pattern < 3; pattern++)
+        for (int offset = -1; offset <= 1; offset++) begin
+          agu_latency = 2 + offset;
+          fill_and_drain(b, pattern, offset, offset == 1 ? 2 : 3);
+        end
+    agu_latency = 3;
     check_counters(1'b0);
   endtask
 
@@ -2116,6 +2158,10 @@ module lis_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (64'(seed) * 64'h2545f4914f6cdd1d);
     for (int i = 0; i < 8; i++) void'(random32());
     $display("test %s seed %0d", test_name, seed);
+    queue_depth = design_queue_depth("rtl/lis.sv");
+    if (queue_depth <= RESERVE_FLOOR + 1 || queue_depth > 32)
+      fail($sformatf("no usable QUEUE_DEPTH in rtl/lis.sv (read %0d)", queue_depth));
+    else $display("note: QUEUE_DEPTH %0d", queue_depth);
     start_up();
     case (test_name)
       "workload": test_workload();
