@@ -817,8 +817,8 @@ macros block M1 to M4, so wires cross them on M5 to M7.
   The cells that read a replica's two macros are held in its channel by an
   inclusive placement region, since the placer otherwise drew one replica's read
   multiplexer into the next channel, behind the backs of its macros. The
-  placer closes such a region to every other cell, so the two macros' clock
-  gates are held in the channel too, and sit at the clock pins.
+  placer closes such a region to every other cell, so the macros' clock gates
+  stay outside the channel, away from the clock pins.
 - Payload. In each bank, the two macros sit at the south edge, the west one MY
   and the east one R0, facing the bank's issue register and AGU registers
   between them.

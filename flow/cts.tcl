@@ -52,25 +52,13 @@ puts "cts: column edges [lmap x $column_edges { format %.2f $x }]"
 # CLOCK GATES
 # Each gate moves to the middle of the registers that it drives, so that it joins their column and its own branch
 # stays short. The placer had left some gates 100 um from their registers, and those branches set the latency.
-# A gate of a single register-file clock pin goes beside that pin, just outside the macro's halo.
+# A gate of a single register-file clock pin stays beside its macro.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set loads [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$term isOutputSignal]} continue
     set term
   }]
-  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    set macro_box [[[lindex $loads 0] getInst] getBBox]
-    set pin_box [[lindex $loads 0] getBBox]
-    set halo [expr {round($macro_halo * $dbu)}]
-    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
-      set x [expr {[$macro_box xMin] - $halo - [[$inst getMaster] getWidth]}]
-    } else {
-      set x [expr {[$macro_box xMax] + $halo}]
-    }
-    $inst setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    continue
-  }
   if {[llength $loads] < 2} continue
   set x 0
   set y 0

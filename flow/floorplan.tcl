@@ -173,21 +173,7 @@ foreach {west east} $stride_insts channel $channels replica {0 1 2 3} {
       }
     }
   }
-  # The clock gates of the two macros join them, since the region is closed to other cells and the gates belong
-  # at the clock pins, which face the channel.
-  foreach name [list $west $east] {
-    foreach term [[$block findInst $name] getITerms] {
-      if {[[$term getMTerm] getName] ni {wclk rclk} || [$term getNet] eq "NULL"} continue
-      foreach driver [[$term getNet] getITerms] {
-        set cell [$driver getInst]
-        if {![$driver isOutputSignal] || ![string match ICG* [[$cell getMaster] getName]]} continue
-        if {[dict exists $readers [$cell getName]]} continue
-        dict set readers [$cell getName] 1
-        $group addInst $cell
-      }
-    }
-  }
-  puts "floorplan: [dict size $readers] cells read or clock stride-table replica $replica, held in its channel"
+  puts "floorplan: [dict size $readers] cells read stride-table replica $replica, held in its channel"
 }
 
 # PAYLOAD
