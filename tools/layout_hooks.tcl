@@ -32,12 +32,13 @@ proc extract_for_timing {rules} {
 }
 
 # ECO REPAIR
-# Repair that keeps the logic as frozen: sizes, buffers and Vt change, no pin is swapped, no cone is rebuilt, and no
-# cell that the repair leaves as it is moves. Hold is padded only where an end misses its margin, since the
-# repair otherwise pads ends that only come near it.
+# Repair that keeps the logic as frozen: buffers and Vt change, no pin is swapped, no cone is rebuilt, and no cell
+# that the repair leaves as it is moves. Slew repair and setup repair swap Vt and add buffers but size nothing to a
+# larger footprint, since a larger cell can outgrow its site and move. Hold is padded only where an end misses its margin, since the repair
+# otherwise pads ends that only come near it.
 proc repair_keeping_logic {setup_margin hold_margin} {
   set_opt_config -keep_logic 1
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_design -match_cell_footprint
+  repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap buffer}
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 }
