@@ -146,17 +146,24 @@ set hold_margin 15 ;# as in the frozen flow, since sign-off's extraction reads h
 repair_keeping_logic $setup_margin $hold_margin
 
 # LEGALIZATION
-# Start cells that keep their master are locked, so that only new and resized cells find sites.
+# Start cells that keep their master go back to their start places, since the slew repair moved some drivers, and
+# are locked, so that only new and resized cells find sites. The clock tree's cells are locked too, whatever their
+# status, since the legalizer moved two of them by a site.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_masters $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set status [$inst getPlacementStatus]
+  if {![dict exists $start_masters $name] || $status in {LOCKED FIXED COVER NONE UNPLACED}} continue
   if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} continue
+  if {[dict get $start_places $name] ne [$inst getLocation]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}[dict get $start_places $name]
+  }
   $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  lappend locked [list $inst $status]
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach pair $locked { [lindex $pair 0] setPlacementStatus [lindex $pair 1] }
 check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
 
 # ROUTING

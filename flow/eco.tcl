@@ -43,11 +43,13 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 
 # REPAIR
-# A round opens only on a setup miss or a hold slack under the margin, in either mode. Cells that the repair adds or
-# resizes are placed beside their old sites, and only the nets that they touch are routed again.
-set setup_margin 5
+# A round opens only on a setup slack or a hold slack under its margin, in either mode. Cells that the repair adds or
+# resizes are placed beside their old sites, and only the nets that they touch are routed again. The kit update's
+# added wire capacitance took 42 ps from the re-steer paths across the die (run 038), so the frozen design keeps
+# that much setup slack where repair can reach it.
+set setup_margin 45
 set hold_margin 15 ;# sign-off's extraction read hold at FF about 5 ps worse than here (run 037)
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   repair_design

@@ -6,13 +6,12 @@ if {[catch {
   read_def $::env(FLOW_DEF)
   set block [ord::get_db_block]
 
-  # Signal routing on M2 to M7, without the supply mesh, which would hide it.
+  # Cells and clock wiring only: with the signal and supply wires hidden, the macros, the bank columns with their
+  # own trees, the front end and the clock trunk along the middle row can be told apart.
   gui::fit
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Layers/M8" visible false
-  gui::set_display_controls "Layers/M9" visible false
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   set die [$block getDieArea]
