@@ -38,6 +38,13 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
 flow_source $platform/setRC.tcl
 
+# HIERARCHY
+# A count of cells by unit keeps every module as a level of its own (make synth-units); the netlist of the flow is
+# flat.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all
+}
+
 # DESIGN
 if {$queue_depth eq "default"} {
   read_rtl -top lis $rtl_files
