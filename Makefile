@@ -24,7 +24,7 @@ DONT_USE_CELLS += DFFHQx4* DFFL* DFFASRHQN*
 # Latches, since every register must be a scan flip-flop
 DONT_USE_CELLS += DHL* DLL*
 
-.PHONY: synth synth-trial eq eq-synth eq-place early ci signoff bench coverage FORCE
+.PHONY: synth synth-trial synth-units eq eq-synth eq-place early ci signoff bench coverage FORCE
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
@@ -75,6 +75,15 @@ synth-trial:
 	  || { tail -n 30 $(TRIAL_DIR).log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(TRIAL_DIR).log
 	cat $(TRIAL_DIR)/cells.txt
+
+# Standard cells and flip-flops by unit, from a synthesis that keeps every module as a level: make synth-units
+UNITS_DIR := build/synth/units
+
+synth-units:
+	rm -rf $(UNITS_DIR)
+	SYNTH_KEEP_HIERARCHY=1 $(call synth_command,$(UNITS_DIR),default,$(SDC),$(RTL_FILES)) > $(UNITS_DIR).log 2>&1 \
+	  || { tail -n 30 $(UNITS_DIR).log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_DIR)/lis.v | tee $(UNITS_DIR)/units.txt
 
 # EQUIVALENCE
 # $(call equivalence,NAME,NETLIST,STAGES_DIR)
