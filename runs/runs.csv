@@ -34,3 +34,13 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 034,clock-builder-tree-same-placement,eco,71,0,15,0,0,15334,
 035,signoff-stopped-tap-name-clash,sign-off,,,,,,,85585
 036,eco-frozen-placement-failed,sign-off,,,,,,,85587
+037,flow-signoff-correlation-run030,timing,38,0,11,0,0,15549,85585
+038a,synth-pre-update-cells,synthesis,5,,,,,9593,65602
+038b,place-unseeded-bank1-east,placement,54,0,,,,,
+038c,place-clamped-incremental,global route,,,,86,,,
+038d,place-clamped-scratch,global route,,,,1,,,
+038e,place-held-columns,eco,26,0,15,0,0,15880,91925
+038f,trunk-own-half-buffers,eco,-45,,14,0,0,15865,
+038g,stride-gates-in-channels,eco,-96,,15,0,0,15818,
+038h,setup-aim-45,eco,43,0,15,0,0,,91975
+039,clean-make-signoff-a07734b,sign-off,41,0,13,0,0,12702,91925
