@@ -8,3 +8,4 @@ Load issue scheduler
    interface
    integration
    design_review
+   release

@@ -49,10 +49,11 @@ clock        pin      ``func``         ``shift``        notes
 - The port budgets below count from the mean clock arrival at the block's port
   registers, not from the clock pin. The block's insertion delay from its clock
   pin to that mean arrival is reported with each delivery. It was planned at
-  about 200 ps and is 345 ps at SS, 241 ps at TT and 183 ps at FF on the
-  signed-off layout (sign-off's mean arrival). The chip's clock tree balances
-  it against the neighbours'.
-- Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+  about 200 ps and is 347 ps at SS on the rebuilt layout of run 039 (sign-off's
+  mean arrival). The chip's clock tree balances it against the neighbours'.
+- Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in run
+  039; that run's sign-off still failed on a scan chain end and on slew, so the
+  block is not signed off (see the release notes).
 - The block has no generated or divided clock, and it forwards no clock.
 
 Resets
@@ -202,7 +203,8 @@ Kit update and ECO
 ------------------
 
 The kit update arrives after sign-off and is taken by an ECO on the frozen
-database, signed off on the updated kit with the same limits.
+database, to be signed off on the updated kit with the same limits. On the
+rebuilt database its sign-off has not run yet.
 
 - The outline, the macros and every pin are unchanged, so the LEF stays as it
   was and the chip's floorplan and routing to the block need no change.

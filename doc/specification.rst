@@ -59,9 +59,41 @@ The sub-queue depth ``QUEUE_DEPTH`` is the sizing parameter. The plan set it at
 32, and the first synthesis counted cells to set it between 24 and 32 nearest
 50,000 standard cells. Depth 32 gave 75,797 cells and depth 24 gave 64,355 (65,787 with the reset
 bypass cells of the final RTL), so
-we set 24, the edge of the range, and the block stays 29% above 50,000 (see
-Implementation figures). The payload organization below serves at most 32
-entries, and the reserve rule sets a least depth of 20 (see Reserve).
+we set 24, the edge of the range. The planned size is therefore corrected to
+66,000 standard cells, the count at depth 24; the estimate of 50,000 is missed
+by 31%, and no function was cut to reach it. The payload organization below
+serves at most 32 entries, and the reserve rule sets a least depth of 20 (see
+Reserve).
+
+The table gives the size by unit. It comes from a synthesis at depth 24 that
+keeps every module as a level (``make synth-units``), whose total is 62,269
+cells, 5.1% under the flat netlist's 65,602, because flat synthesis optimizes
+across the units. The flip-flops equal the flat netlist's. A unit's row leaves
+out the units inside it.
+
+=================== ========= ============== ========== =======
+unit                instances standard cells flip-flops share
+=================== ========= ============== ========== =======
+``lis_bank``        4         20,332         5,332      32.7%
+``lis_dispatch``    1         20,156         2,863      32.4%
+``lis_age_matrix``  4         6,232          1,104      10.0%
+``lis_predict``     1         6,016          723        9.7%
+``lis_csr``         1         3,090          686        5.0%
+``lis_steer``       4         2,932          0          4.7%
+``lis_train``       1         1,193          141        1.9%
+``lis_resteer``     1         973            444        1.6%
+``lis_reserve``     1         610            25         1.0%
+``lis_ring_node``   1         371            95         0.6%
+wrappers            225       230            12         0.4%
+``lis`` (top)       1         134            0          0.2%
+total                         62,269         11,425     100%
+=================== ========= ============== ========== =======
+
+The four banks with their steering and age matrices take 47% of the cells and
+56% of the flip-flops, for 24 entries of 38 bits that each compare six tags, the
+age matrix and the insert multiplexers. Dispatch takes 32%, mostly for its
+24-entry buffer of 84-bit words and the multiplexers that offer each bank its
+two oldest loads.
 
 Pipelines
 ---------
@@ -746,19 +778,18 @@ item                           area (um2)        source
 8 x 8.36 x 33.6 um             2,247.2           macro LEF
 8 x 6.08 x 16.8 um             817.2             macro LEF
 macros                         3,064.3
-standard cells                 about 7,400       estimate, from the
-                                                 first synthesis
-cells and macros               about 10,460
-core at 50%                    about 20,900
+standard cells                 9,593             synthesis at depth 24
+cells and macros               12,657
+core at 50%                    about 25,300
 ============================== ================= =======================
 
-The die is the 4:1 outline that freezes, and the core sits 1.08 um (four rows)
-inside it on every side for the pins. For a core area ``A`` and that margin
-``m``, the die height ``h`` solves ``(4h - 2m)(h - 2m) = A``. 20,900 um2 gives
-a die of about 295 x 74 um around a core of about 293 x 71.5 um, close to the
-plan's 290 x 72 um. The core is rounded to whole rows of 0.27 um and sites of
-0.054 um. The cell area is an estimate (50,000 cells at about 0.15 um2), and
-the floorplan script recomputes the outline from the first synthesis.
+The die is the 4:1 outline that froze at RTL freeze, and the core sits 1.08 um
+(four rows) inside it on every side for the pins. For a core area ``A`` and that
+margin ``m``, the die height ``h`` solves ``(4h - 2m)(h - 2m) = A``. The frozen
+netlist gave a die of 323.62 x 81.00 um around a core of 321.46 x 78.84 um
+(5,953 sites of 0.054 um and 292 rows of 0.27 um). The floorplan script takes
+these numbers as they are and reports the starting utilization of the netlist
+that it places, 49.9% for the current one.
 
 ============================= ========== ========== ========== ==========
 cell area (um2)               6,000      7,400      9,000      10,000
@@ -916,23 +947,22 @@ majority cell one. Every synthesis and every layout counts both classes, and
 the estimate ``3 x nine-input + SLVT arithmetic`` must stay under 5% of
 instances at RTL freeze, 2,500 at 50,000 (R11). The other half of the budget is
 kept for the capacitance repair on the tag nets and the re-steer wires, where
-the update lands. The largest source that we expect is the one-hot read of the
-payload's flop fields, 38 bits of 32 entries in each bank, about 150
-multiplexers of 32 inputs. Mapped onto nine-input cells these could take about
-1,600 of them, or 4,800 changes. If the count approaches the limit, synthesis
-keeps these cells out by its don't-use list, at some cost in area.
+the update lands. The frozen design is built with the kit's cell list as it
+stood before the update, so the estimate is measured on the netlist that the
+ECO will change. If it approached the limit, the logic that maps to these cells
+would be restructured in the RTL. A don't-use list that names them is no fix,
+since it builds the update into the frozen design.
 
 ECO result
 ~~~~~~~~~~
 
-The frozen design holds no banned cell, since synthesis and layout never
-choose one, so the update costs only the repair for the added capacitance. On
-the signed-off layout it took setup at SS from +37.6 to +18.3 ps and hold at FF
-from +13.4 to +13.1 ps in the flow's timing. The ECO padded hold back over its
-margin of 15 ps with 2 added and 3 resized cells, 5 changes against the budget
-of 8,558 (10% of 85,585). Two resized hold buffers moved to free sites, which
-the ECO's frozen table allows for the frozen flow's hold buffers alone. The
-ECO's sign-off reads +35.9 ps setup at SS and +12.6 ps hold at FF (run 031).
+Synthesis chose no nine-input cell and two SLVT majority cells, and layout
+repair added more SLVT arithmetic cells, 27 in the routed netlist. The update's
+capacitance took 42 ps from the re-steer paths, so the frozen flow keeps 45 ps
+of setup where repair reaches it. On the rebuilt database the ECO replaced all
+27 banned cells and repaired setup from -7.8 to +6.8 ps at SS in the flow's
+timing, with 43 cells added and 75 resized, 118 changes against the budget of
+9,197 (10% of 91,975). Its whole sign-off has not run yet (run 038).
 
 A replacement of a nine-input cell takes three changes, or four for an
 inverting one (AOI333, OAI333), since its seven-input twin exists only in the
@@ -949,10 +979,11 @@ These figures come from the implementation. Each names the run that gave it
 figure             value             run
 ================== ================= ==========================================
 ``QUEUE_DEPTH``    24                synthesis trials at 24, 27 and 32
-standard cells     65,787            synthesis of the current RTL at depth 24
-cell area          9,609 um2         the same synthesis
+standard cells     65,602            synthesis of the frozen RTL at depth 24,
+                                     kit cell list before the update (run 038)
+cell area          9,593 um2         the same synthesis
 flip-flops         11,425            the same synthesis
-outline            die 323.62 x      floorplan of that netlist
+outline            die 323.62 x      fixed at RTL freeze
                    81.00 um, core
                    321.46 x 78.84 um
 ``R``              18                the RTL's dispatch floor
@@ -964,17 +995,12 @@ scan chains        7 of 1,615 to     placement ``place-depth24``
 RTL freeze
 ----------
 
-The RTL is frozen at commit c539896. At that commit synthesis gives 65,787
-standard cells and 11,425 flip-flops at depth 24. The floorplan at 50%
-utilization of cells and macros gives a die of 323.62 x 81.00 um (26,213 um2)
-around a core of 321.46 x 78.84 um (25,344 um2), and this outline is fixed from
-here on. The netlist has no nine-input AO, AOI, OA or OAI cell and no SLVT
-adder, so the estimated ECO changes are 0, against the limit of 5% of
-instances. A later RTL change needs a reason from a report, a review or a
+The RTL is frozen at commit c539896. At that commit synthesis gave 65,787
+standard cells and 11,425 flip-flops at depth 24, and the floorplan at 50%
+utilization of cells and macros gave a die of 323.62 x 81.00 um (26,213 um2)
+around a core of 321.46 x 78.84 um (25,344 um2). This outline is fixed from
+here on. With the kit's cell list as it stood before the update, the same RTL
+synthesizes to 65,602 cells with two SLVT majority cells and no nine-input
+cell, so the estimated ECO changes are 2, against the limit of 5% of instances
+(run 038). A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded in the run records.
-
-The block is not signed off yet, since one floorplan check is still missed
-and the kit update's ECO has not been made. The cell count stays above the planned 50,000
-because the depth range ends at 24. We added no logic to reach a size and cut
-no function. The largest unit is the dispatch buffer, whose two oldest loads
-for each bank are read from 24 entries every cycle.
