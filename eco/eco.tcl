@@ -146,19 +146,21 @@ set hold_margin 15 ;# as in the frozen flow, since sign-off's extraction reads h
 repair_keeping_logic $setup_margin $hold_margin
 
 # LEGALIZATION
-# Start cells that keep their master go back to their start places, since the slew repair moved some drivers, and
-# are locked, so that only new and resized cells find sites. The clock tree's cells are locked too, whatever their
-# status, since the legalizer moved two of them by a site.
+# Start cells go back to their start places, since the slew repair moved some drivers. Those that keep their
+# width are locked, whatever their status, so that only new cells and cells sized wider find sites. The legalizer
+# had moved two clock cells by a site and two resized cells by 5 um.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set status [$inst getPlacementStatus]
   if {![dict exists $start_masters $name] || $status in {LOCKED FIXED COVER NONE UNPLACED}} continue
-  if {[dict get $start_masters $name] ne [[$inst getMaster] getName]} continue
   if {[dict get $start_places $name] ne [$inst getLocation]} {
     $inst setPlacementStatus PLACED
     $inst setLocation {*}[dict get $start_places $name]
+    $inst setPlacementStatus $status
   }
+  set start_width [[[ord::get_db] findMaster [dict get $start_masters $name]] getWidth]
+  if {$start_width != [[$inst getMaster] getWidth]} continue
   $inst setPlacementStatus LOCKED
   lappend locked [list $inst $status]
 }

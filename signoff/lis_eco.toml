@@ -30,8 +30,6 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["hold*"]
-reason = "a hold buffer of the frozen flow that the ECO resizes can outgrow its site and then moves to the nearest free one; every other start cell, the macros among them, keeps its place"
 
 # GOALS
 # The ECO may add, remove or resize at most 10% of the frozen design's standard cells.
