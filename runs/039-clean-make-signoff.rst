@@ -20,7 +20,6 @@ ECO's layout and sign-off, and the hand-off views did not run.
         fail slew/shift/SS: 25 pins over; worst hold32809/A 0.4544 ns (at most 0.32), hold32778/A 0.4239 ns (at most 0.32)
     PASS  slack        36 of 36 items passed, 720 s
     PASS  clocks       16 of 16 items passed, 2682 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF FAIL lis (not signed off): 25 passed; failed: crossings, electrical
 
 The clone stood outside the project's own folder, so the lock check found no
