@@ -44,3 +44,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 038g,stride-gates-in-channels,eco,-96,,15,0,0,15818,
 038h,setup-aim-45,eco,43,0,15,0,0,,91975
 039,clean-make-signoff-a07734b,sign-off,41,0,13,0,0,12702,91925
+040,partial-signoff-setup-aim-45,sign-off,58,0,14,0,0,,91975
