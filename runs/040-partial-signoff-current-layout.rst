@@ -2,8 +2,8 @@ Partial sign-off of the layout with the 45 ps setup aim
 =======================================================
 
 The flow changed after run 039 (the repair stage's setup aim of 45 ps, run 038),
-so we judged its routed layout with the checks that had failed and the slack
-check, and the ECO's layout with the frozen check. These are partial runs
+so we judged its routed layout (flow of commit bb89549) with the checks that
+had failed and the slack check, and the ECO's layout with the frozen check. These are partial runs
 (``--only``), not a sign-off.
 
 ``signoff run signoff/lis.toml --only crossings,electrical,slack`` (SIGNOFF
@@ -33,7 +33,8 @@ next try, since they were left free, and the frozen table's exception for the
 frozen flow's hold buffers matched nothing, so it was removed. The last try's
 result is below.
 
-``signoff run signoff/lis_eco.toml --only frozen`` on the last try (SIGNOFF FAIL)::
+``signoff run signoff/lis_eco.toml --only frozen`` on the last try, the ECO
+script of commit feb467c (SIGNOFF FAIL)::
 
     FAIL  frozen       6 of 7 items passed, 170 s
         fail placement: 2 changes: _067884_ (was 94.014 64.53 MX, is 94.284 58.86 R0),
