@@ -32,13 +32,17 @@ proc extract_for_timing {rules} {
 }
 
 # ECO REPAIR
-# Repair that keeps the logic as frozen: buffers and Vt change, no pin is swapped, no cone is rebuilt, and no cell
-# that the repair leaves as it is moves. Slew repair and setup repair swap Vt and add buffers but size nothing to a
-# larger footprint, since a larger cell can outgrow its site and move. Hold is padded only where an end misses its margin, since the repair
-# otherwise pads ends that only come near it.
-proc repair_keeping_logic {setup_margin hold_margin} {
+# Repair that keeps the logic as frozen: buffers and Vt change, no pin is swapped and no cone is rebuilt. The cells
+# in held keep their size through slew and hold repair, which then buffer, and only swap Vt in setup repair, since
+# a cell sized wider outgrows its site and moves (run 040). Hold is padded only where an end misses its margin,
+# since the repair otherwise pads ends that only come near it.
+proc repair_keeping_logic {setup_margin hold_margin held} {
   set_opt_config -keep_logic 1
+  foreach inst $held { $inst setDoNotTouch 1 }
   repair_design -match_cell_footprint
+  foreach inst $held { $inst setDoNotTouch 0 }
   repair_timing -setup -setup_margin $setup_margin -sequence {vt_swap buffer}
+  foreach inst $held { $inst setDoNotTouch 1 }
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  foreach inst $held { $inst setDoNotTouch 0 }
 }
