@@ -33,6 +33,10 @@ define_scene shift_slow -mode shift -liberty $slow_lib_files
 define_scene shift_fast -mode shift -liberty [lmap lib $slow_lib_files { string map {_SS_ _FF_} $lib }]
 set_mode flow
 
+# A scene defined after an extraction has no parasitics. The shift scenes timed every wire as zero, and hold repair
+# padded 824 ends that missed by up to 40 ps only there (run 041), so the wires are extracted again for all scenes.
+extract_for_timing $extraction_rules
+
 # TIMING BEFORE
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -48,13 +52,14 @@ foreach scene {slow fast shift_slow shift_fast} {
 # added wire capacitance took 42 ps from the re-steer paths across the die (run 038), so the frozen design keeps
 # that much setup slack where repair can reach it.
 set setup_margin 45
-set hold_margin 15 ;# sign-off's extraction read hold at FF about 5 ps worse than here (run 037)
+set hold_margin 5 ;# flow and sign-off read hold at FF within 2 ps of each other (run 039)
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  repair_design
   detailed_placement
   check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
   global_route -end_incremental

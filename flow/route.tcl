@@ -55,11 +55,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is repaired here with more than the repair stage's margin, so that the stage after routing adds few buffers.
+# The hold repair's own estimate reads better than the global route that follows (20 ps against 6.7 ps, run 041).
+# Slew is repaired again after hold, since hold buffers sit at their loads and leave the long wire to the driver.
 set setup_margin 10 ;# kept for extraction
-set hold_margin 10
+set hold_margin 20
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/route_check_placement.rpt
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt

@@ -87,6 +87,11 @@ proc cone_sources {net depth} {
 }
 set first_stages [dict create]
 foreach inst $flops {
+  # The synchronizer wrappers name their sampling register first_stage, whatever gates lie ahead of its D.
+  if {[string match *first_stage* [$inst getName]]} {
+    dict set first_stages $inst 1
+    continue
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} continue
   foreach source [cone_sources $net $sync_search_depth] {

@@ -247,7 +247,7 @@ set plain [llength [lmap inst [$block getInsts] { if {![regexp {^(DFF|DHL|DLL)} 
 report scan_swap [expr {$plain == 0}] "$plain registers without scan"
 
 # A first stage has an asynchronous reset port or a flop of the other clock within sync_search_depth gates of its D,
-# where buffers and inverters do not count as gates.
+# where buffers and inverters do not count as gates, or is a synchronizer wrapper's register named first_stage.
 proc cone_sources {net depth} {
   set sources {}
   foreach term [$net getBTerms] {
@@ -272,6 +272,7 @@ proc cone_sources {net depth} {
 proc is_first_stage {inst} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL" || ![dict exists $::domain $inst]} { return 0 }
+  if {[string match *first_stage* [$inst getName]]} { return 1 }
   foreach source [cone_sources $net $::sync_search_depth] {
     lassign $source kind object
     if {$kind eq "port" && $object in $::asynchronous_ports} { return 1 }

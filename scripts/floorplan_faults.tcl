@@ -96,6 +96,19 @@ trade $chain_end $first_stage
 write_fault chain_end
 trade $chain_end $first_stage
 
+# The last flop of the ring chain trades places with the first stage of the ring domain's core-reset synchronizer,
+# whose D lies two gates behind the other domain.
+set header [lsearch -regexp $lines {^chain 7 }]
+set ring_end [$block findInst [lindex $lines [expr {$header + [lindex [lindex $lines $header] 5]}]]]
+set deep_stage ""
+foreach inst [$block getInsts] {
+  if {[string match *u_core_reset_sync.first_stage* [$inst getName]]} { set deep_stage $inst }
+}
+if {$deep_stage eq "" || $ring_end eq "NULL"} { error "no ring chain end or ring-domain core-reset first stage found" }
+trade $ring_end $deep_stage
+write_fault ring_chain_end
+trade $ring_end $deep_stage
+
 # SIGNALS ABOVE M7
 set channel [open $::env(FLOW_SETTINGS)]
 set text [read $channel]
