@@ -24,7 +24,7 @@ DONT_USE_CELLS += DFFHQx4* DFFL* DFFASRHQN*
 # Latches, since every register must be a scan flip-flop
 DONT_USE_CELLS += DHL* DLL*
 
-.PHONY: synth synth-trial synth-units eq eq-synth eq-place early ci signoff bench coverage FORCE
+.PHONY: synth synth-trial synth-units eq eq-synth eq-place early ci signoff signoff-lis bench coverage FORCE
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
@@ -128,15 +128,28 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF (PLACED_DEF)" >&2; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF)
 
+# Every step runs even when an earlier one fails, so that one run gives each verdict. The ECO starts from the frozen
+# layout whether or not that layout passed.
+SIGNOFF_STEPS = eq signoff-lis $(OWN_CHECKS) eco-signoff handoff eco-handoff
+
 signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" \
 	  || { echo "signoff: the flow does not build the routed DEF and GDS yet (FINAL_DEF, FINAL_GDS)" >&2; exit 1; }
-	$(MAKE) eq
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@test -n "$(OWN_CHECKS)" || { echo "signoff: the project's own checks are not listed yet (OWN_CHECKS)" >&2; exit 1; }
-	$(MAKE) $(OWN_CHECKS) SCAN_NETLIST=$(FINAL_NETLIST) RESET_X_NETLISTS="$(SYNTH_DIR)/lis.v $(FINAL_NETLIST)"
-	$(MAKE) eco-signoff
-	$(MAKE) handoff eco-handoff
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(FINAL_NETLIST) \
+	    RESET_X_NETLISTS="$(SYNTH_DIR)/lis.v $(FINAL_NETLIST)"; then verdict=passed; \
+	  else verdict=failed; failed="$$failed $$step"; fi; \
+	  echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-lis: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
