@@ -45,3 +45,9 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 038h,setup-aim-45,eco,43,0,15,0,0,,91975
 039,clean-make-signoff-a07734b,sign-off,41,0,13,0,0,12702,91925
 040,partial-signoff-setup-aim-45,sign-off,58,0,14,0,0,,91975
+041a,first-stages-by-name-route-hold-20,eco,27,0,19,0,338,,
+041b,repair-stage-hold-margin-5,eco,49,0,7,0,226,,
+041c,three-hold-passes-global-route,eco,9,0,9,0,239,,
+041d,shift-scenes-extracted,eco,49,0,7,0,0,15672,86911
+041e,partial-signoff-shift-scenes-extracted,sign-off,62,0,7,0,0,,86911
+041f,eco-held-sizes,eco,26,0,6,0,0,15672,86914
