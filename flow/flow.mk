@@ -194,12 +194,16 @@ define handoff_views
 	@mkdir -p $(4)/logs
 	sed '/^set_driving_cell/d' $(SDC) > $(4)/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  FLOW_RESULTS=$(4) FLOW_SDC=$(4)/views.sdc FLOW_DATABASE=$(1) FLOW_RULES=$(3) FLOW_CORNER=$$corner \
-	    FLOW_HANDOFF=$(4) $(call pnr_command,flow/handoff.tcl,$(4)/logs/views_$$corner.log) > /dev/null \
+	  FLOW_RESULTS=$(4) FLOW_SDC=$(4)/views.sdc FLOW_DATABASE=$(1) FLOW_RULES=$(3) FLOW_CORNER=$$corner FLOW_MODE=func \
+	    FLOW_VIEWS=timing FLOW_HANDOFF=$(4) $(call pnr_command,flow/handoff.tcl,$(4)/logs/views_$$corner.log) > /dev/null \
 	    || { grep -E '^(Error|\[ERROR)' $(4)/logs/views_$$corner.log | tail -n 20; exit 1; }; \
 	done
+	for mode in func shift; do \
+	  FLOW_RESULTS=$(4) FLOW_SDC=$(SDC) FLOW_DATABASE=$(1) FLOW_RULES=$(3) FLOW_CORNER=SS FLOW_MODE=$$mode \
+	    FLOW_VIEWS=sdc FLOW_HANDOFF=$(4) $(call pnr_command,flow/handoff.tcl,$(4)/logs/sdc_$$mode.log) > /dev/null \
+	    || { grep -E '^(Error|\[ERROR)' $(4)/logs/sdc_$$mode.log | tail -n 20; exit 1; }; \
+	done
 	cp $(2) $(4)/lis.v
-	cp $(SDC) $(4)/lis.sdc
 	rm $(4)/views.sdc
 	@ls $(4)
 endef
