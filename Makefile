@@ -117,6 +117,25 @@ build/eq/place/inputs.sha: $(SYNTH_DIR)/lis.v $(PLACED_NETLIST) FORCE
 build/eq/place/pass: build/eq/place/inputs.sha
 	$(call equivalence,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 
+# The routed netlists: the frozen layout's and the ECO's, each against the RTL.
+.PHONY: eq-final eq-eco
+
+eq-final: build/eq/final/pass
+
+build/eq/final/inputs.sha: $(SYNTH_DIR)/lis.v $(FINAL_NETLIST) FORCE
+	$(call stamp,$(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+build/eq/final/pass: build/eq/final/inputs.sha
+	$(call equivalence,final,$(FINAL_NETLIST),$(SYNTH_DIR)/stages)
+
+eq-eco: build/eq/eco/pass
+
+build/eq/eco/inputs.sha: $(SYNTH_DIR)/lis.v $(ECO_DIR)/final.v FORCE
+	$(call stamp,$(ECO_DIR)/final.v $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+
+build/eq/eco/pass: build/eq/eco/inputs.sha
+	$(call equivalence,eco,$(ECO_DIR)/final.v,$(SYNTH_DIR)/stages)
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
@@ -130,7 +149,7 @@ early: $(PLACED_DEF)
 
 # Every step runs even when an earlier one fails, so that one run gives each verdict. The ECO starts from the frozen
 # layout whether or not that layout passed.
-SIGNOFF_STEPS = eq signoff-lis $(OWN_CHECKS) eco-signoff handoff eco-handoff
+SIGNOFF_STEPS = eq eq-final signoff-lis $(OWN_CHECKS) eco-signoff eq-eco handoff eco-handoff
 
 signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" \
