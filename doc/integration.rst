@@ -12,27 +12,39 @@ Views
 -----
 
 The block is delivered as the signed-off database and GDS, and then as the ECO
-database, GDS and reports on the updated kit. Each delivery carries these
-views.
+database, GDS and reports on the updated kit. ``make handoff`` writes the views
+of the frozen layout under ``build/handoff/frozen``, and ``make eco-handoff``
+those of the ECO under ``build/handoff/eco``. Each delivery carries the same
+files.
 
-========== ====================================================================
-view       content
-========== ====================================================================
-GDS        the merged layout
-LEF        outline, pins and obstructions, unchanged by the ECO
-Liberty    timing views at the slow, typical and fast corners
-netlist    the routed netlist
-SPEF       extracted parasitics
-SDC        constraints for modes ``func`` and ``shift``
-========== ====================================================================
+================= =================================== ================================================
+file              corner and mode                     content
+================= =================================== ================================================
+``lis.gds``       none                                merged layout; the register files are empty cells
+``lis.lef``       none                                outline, pins and obstructions, unchanged by the
+                                                      ECO
+``lis_SS.lib``    SS, 0.63 V, 100 C, mode ``func``    timing view
+``lis_TT.lib``    TT, mode ``func``                   timing view
+``lis_FF.lib``    FF, mode ``func``                   timing view
+``lis.v``         none                                routed netlist without fillers
+``lis.spef``      the kit's one set of extraction     parasitics of the routed wires
+                  rules (ECO: the updated rules)
+``lis_func.sdc``  mode ``func``                       constraints, reference registers resolved
+``lis_shift.sdc`` mode ``shift``                      constraints, reference registers resolved
+================= =================================== ================================================
 
-``make handoff`` writes these views of the signed-off layout, and ``make
-eco-handoff`` those of the ECO, whose timing views and SPEF come from the
-updated extraction rules. Each Liberty view is written with its corner alone
-loaded, from the constraints without their input driving cells, since a driver
-would be counted into every arc. The views leave out the path exceptions that
-name ``-through`` or ``-to`` points, so they can be tighter than the block at
-its crossings and reset inputs.
+Each Liberty view is written in a session with its corner alone loaded, from
+the constraints without their input driving cells, since a driver would be
+counted into every arc. The views leave out the path exceptions that name
+``-through`` or ``-to`` points, so they can be tighter than the block at its
+crossings and reset inputs. The SDC files are written from the project's
+constraints after extraction, so each port budget names the register nearest
+the block's mean clock arrival, as sign-off timed it.
+
+The register files have a typical view only, which the constraints derate by
+10% at every corner. Every arc of the timing views that passes through a
+register file is an estimate, and so are the power and IR drop figures that
+come with each delivery, since they include the register files' own power.
 
 Clocks
 ------

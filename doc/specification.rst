@@ -720,12 +720,15 @@ Scan and test mode
 
 - Eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on ``ring_clk``,
   so no chain crosses between domains and none needs a lockup latch.
-- The chains are stitched by location after a first global placement. Chains 0
-  to 3 run in the bank columns, and chains 4 to 6 in the middle column and the
-  CSR registers, balanced by count. We estimate about 14,000 flops in the core
-  domain, about 2,000 a chain, and about 200 in the station. The first
-  synthesis gives the counts.
-- No chain ends on a synchronizer's first stage.
+- The chains are stitched by location after a first global placement. The
+  core flops are cut into seven horizontal bands of equal count, and each chain
+  runs west along the lower half of its band and back east along the upper
+  half, so both of its ends lie near the scan pins. The frozen netlist has
+  11,323 core flops (1,615 to 1,618 a chain) and 102 in the station.
+- No chain ends on a synchronizer's first stage. The synchronizer wrappers name
+  that register ``first_stage``, and the stitcher and the floorplan check take
+  every register of that name, and every flop whose D lies one gate behind an
+  asynchronous reset port or the other clock, as a first stage.
 - The scan pins sit on the east edge. Chain 7's ends run across the block to
   the ring column in the west, which the 10 ns shift clock allows.
 - The test enable of every clock gate is ``scan_en``, so every gated clock runs
