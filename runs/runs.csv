@@ -51,3 +51,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041d,shift-scenes-extracted,eco,49,0,7,0,0,15672,86911
 041e,partial-signoff-shift-scenes-extracted,sign-off,62,0,7,0,0,,86911
 041f,eco-held-sizes,eco,26,0,6,0,0,15672,86914
+042,clean-make-signoff-078168f,sign-off,62,0,7,0,0,12494,86911
+042e,clean-make-signoff-078168f-eco,sign-off,39,0,6,0,0,,86914
