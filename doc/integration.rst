@@ -61,11 +61,11 @@ clock        pin      ``func``         ``shift``        notes
 - The port budgets below count from the mean clock arrival at the block's port
   registers, not from the clock pin. The block's insertion delay from its clock
   pin to that mean arrival is reported with each delivery. It was planned at
-  about 200 ps and is 347 ps at SS on the rebuilt layout of run 039 (sign-off's
-  mean arrival). The chip's clock tree balances it against the neighbours'.
-- Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in run
-  039; that run's sign-off still failed on a scan chain end and on slew, so the
-  block is not signed off (see the release notes).
+  about 200 ps and is 344 ps at SS in the frozen block and 353 ps after the ECO
+  (sign-off's mean arrival, run 042). The chip's clock tree balances it against
+  the neighbours'.
+- Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in both
+  the frozen block and the ECO (run 042).
 - The block has no generated or divided clock, and it forwards no clock.
 
 Resets

@@ -1,12 +1,11 @@
 Release notes
 =============
 
-Release 1.0 of ``lis`` is not signed off. The frozen design was rebuilt on the
-kit's cell list as it stood before the update, and the clean ``make signoff``
-of commit a07734b (run 039) ended in SIGNOFF FAIL at ``lis`` with two checks
-failed. Integration can plan with the figures below, and must not take the
-database as a production block until a whole ``make signoff`` passes at both
-levels.
+Release 1.0 of ``lis`` is signed off at both levels. The clean ``make
+signoff`` of commit 078168f (run 042) gave SIGNOFF PASS for the frozen block
+``lis`` and for its kit-update ECO ``lis_eco``, and the project's own checks
+passed in the same run. The frozen design is built on the kit's cell list as
+it stood before the update, and the ECO takes the update on that database.
 
 Views
 -----
@@ -14,20 +13,20 @@ Views
 ``make handoff`` and ``make eco-handoff`` write the views of the frozen and of
 the ECO database under ``build/handoff/frozen`` and ``build/handoff/eco``.
 
-================ ===================================================
-view             corner and mode
-================ ===================================================
-GDS              merged layout; the register files are empty cells
-LEF              abstract of the routed block
-Liberty          SS, TT and FF, one session a corner, mode ``func``
-netlist          routed netlist without fillers
-SPEF             extracted with the kit's rules (ECO: updated rules)
-SDC              modes ``func`` and ``shift``
-================ ===================================================
+=================================== =================================================
+file                                corner and mode
+=================================== =================================================
+``lis.gds``                         merged layout; the register files are empty cells
+``lis.lef``                         abstract of the routed block
+``lis_SS.lib``, ``_TT``, ``_FF``    one session a corner, mode ``func``
+``lis.v``                           routed netlist without fillers
+``lis.spef``                        the kit's extraction rules (ECO: updated rules)
+``lis_func.sdc``, ``lis_shift.sdc`` constraints of each mode, budgets resolved
+=================================== =================================================
 
 Timing that passes through the register files rests on their typical-only
-views, so those figures are estimates. The views of this commit's layout have
-not been built in a recorded run.
+views, so those figures are estimates. Both sets of views were written in
+run 042.
 
 Limits
 ------
@@ -42,22 +41,21 @@ of the frozen standard cells.
 Open items
 ----------
 
-- ``lis:crossings``: scan chain 7 ends on the first stage of the ring domain's
-  synchronizer of the core reset.
-- ``lis:electrical``: 25 pins over the 320 ps slew limit at SS, at hold buffers
-  of the repair stage.
-- ``make-signoff``: the clean run stopped after the lis sign-off, so the ECO's
-  sign-off, the own checks on that routed netlist and the hand-off views did
-  not run in it, and the flow has changed since.
+None is pending. Both sign-off runs passed, and ``signoff/pending`` has been
+removed.
 
 Known weaknesses
 ----------------
 
-- Scan shift is simulated without delays, and no ATPG has been run.
+- Scan shift is simulated without delays, on the frozen netlist only, and no
+  ATPG has been run.
 - Three mutants survive that change nothing at the ports.
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates, and the IR drop is conservative by their
   clock-pin energy.
+- Hold at FF closes with 6.6 ps in the frozen block and 6.4 ps after the ECO.
+- The ECO's nine-input replacement has acted on no real instance, since the
+  frozen netlist holds none.
 - The flow's setup reads about 15 ps pessimistic against sign-off's, since the
   layout tool's extraction is not sign-off's.
 - The clock trunk pads the column nearest its root most, and that column

@@ -960,12 +960,16 @@ ECO result
 ~~~~~~~~~~
 
 Synthesis chose no nine-input cell and two SLVT majority cells, and layout
-repair added more SLVT arithmetic cells, 27 in the routed netlist. The update's
-capacitance took 42 ps from the re-steer paths, so the frozen flow keeps 45 ps
-of setup where repair reaches it. On the rebuilt database the ECO replaced all
-27 banned cells and repaired setup from -7.8 to +6.8 ps at SS in the flow's
-timing, with 43 cells added and 75 resized, 118 changes against the budget of
-9,197 (10% of 91,975). Its whole sign-off has not run yet (run 038).
+repair added more SLVT arithmetic cells, 35 in the routed netlist (30 FAx1 and
+5 MAJx2). The update's capacitance took 42 ps from the re-steer paths of an
+earlier layout (run 038), so the frozen flow keeps 45 ps of setup where repair
+reaches it. The ECO swaps each SLVT adder cell to its LVT twin, holds the size
+of every other start cell so that none moves, and repairs slew with buffers
+and setup by Vt. On the frozen database it replaced all 35 banned cells and
+added three buffers, 38 changes against the budget of 8,691 (10% of 86,911),
+and both its sign-off and the frozen block's passed (run 042). Setup at SS
+fell from +62.1 to +38.6 ps, on the wakeup tags from +65.7 to +54.1 ps and on
+the re-steer paths from +175.3 to +131.7 ps.
 
 A replacement of a nine-input cell takes three changes, or four for an
 inverting one (AOI333, OAI333), since its seven-input twin exists only in the
@@ -993,6 +997,9 @@ outline            die 323.62 x      fixed at RTL freeze
 scan chains        7 of 1,615 to     placement ``place-depth24``
                    1,618 flops, 1 of
                    102
+routed cells       86,911            clean sign-off (run 042)
+setup, hold        +62.1 ps SS,      clean sign-off (run 042)
+                   +6.6 ps FF
 ================== ================= ==========================================
 
 RTL freeze
