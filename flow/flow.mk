@@ -172,6 +172,18 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	  > $(PNR_LOGS)/gds.log 2>&1 || { tail -n 20 $(PNR_LOGS)/gds.log; exit 1; }
 	@grep '^gds:' $(PNR_LOGS)/gds.log
 
+# CLOCK TAPS
+# The routed layout's worst setup paths with the tap and clock arrival at each end, the registers under each tap,
+# and the clock gates clocked furthest ahead of their registers.
+.PHONY: clock-taps
+clock-taps: $(PNR_DIR)/reports/final_taps.rpt
+	@cat $<
+
+$(PNR_DIR)/reports/final_taps.rpt: $(PNR_DIR)/final.odb flow/clock_taps.tcl
+	FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR) FLOW_DATABASE=$< FLOW_REPORT=$@ \
+	  $(call pnr_command,flow/clock_taps.tcl,$(PNR_LOGS)/clock_taps.log) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_LOGS)/clock_taps.log | tail -n 20; exit 1; }
+
 # LAYOUT PICTURE
 layout-picture: doc/images/layout.png
 
