@@ -58,5 +58,7 @@ Known weaknesses
   frozen netlist holds none.
 - The flow's setup reads about 15 ps pessimistic against sign-off's, since the
   layout tool's extraction is not sign-off's.
-- The clock trunk pads the column nearest its root most, and that column
-  launches the worst setup paths.
+- Clock gates whose registers spread over both front-end halves are clocked
+  up to 219 ps before their last register, which shortens their enable paths.
+  They stand 3 ps behind the worst setup path at sign-off. Four other clock
+  trees were tried and routed worse (run 043).

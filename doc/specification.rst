@@ -913,6 +913,11 @@ Clock tree
   are then fixed, and the tree builder buffers the trunk from the pin to them
   and builds and balances each column below its tap, gated branches included.
   Each clock gate is first moved to the middle of the registers that it drives.
+- The builder hangs the front-end east tap straight off the root, since that
+  column is the deepest (2,779 registers and most of the gated branches), and
+  takes the other taps through more buffers. A trunk balanced by hand, with
+  every tap two equal levels below the root, made every other column as deep
+  and the routed tree 54 ps longer (run 043).
 - The macros' clock pins hang on the register tree behind their own clock
   gates.
 - Clock gates serve the data fields of each entry, which are written only on an

@@ -53,3 +53,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041f,eco-held-sizes,eco,26,0,6,0,0,15672,86914
 042,clean-make-signoff-078168f,sign-off,62,0,7,0,0,12494,86911
 042e,clean-make-signoff-078168f-eco,sign-off,39,0,6,0,0,,86914
+043a,own-balanced-trunk,eco,47,0,9,0,0,15664,88483
+043b,stride-gates-at-pins,eco,46,0,14,0,0,15742,87738
+043c,gate-copy-per-column,eco,47,0,16,0,0,15744,88192
+043d,taps-at-sink-centre,eco,46,0,9,0,0,15674,88350
