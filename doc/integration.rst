@@ -35,7 +35,9 @@ file              corner and mode                     content
 
 Each Liberty view is written in a session with its corner alone loaded, from
 the constraints without their input driving cells, since a driver would be
-counted into every arc. The views leave out the path exceptions that name
+counted into every arc. In the views of run 042 the clock-to-output arc of
+``iss_valid[0]`` starts at 470 ps at SS, 323 ps at TT and 241 ps at FF (first
+entry of each table), so the fast view carries the fast delays. The views leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block at its
 crossings and reset inputs. The SDC files are written from the project's
 constraints after extraction, so each port budget names the register nearest
