@@ -52,7 +52,9 @@ foreach scene {slow fast shift_slow shift_fast} {
 # added wire capacitance took 42 ps from the re-steer paths across the die (run 038), so the frozen design keeps
 # that much setup slack where repair can reach it.
 set setup_margin 45
-set hold_margin 5 ;# flow and sign-off read hold at FF within 2 ps of each other (run 039)
+# Hold at FF fell from the routing stage's 20 ps to 4.6 ps in detailed routing, and a round at 5 ps left 6.7 ps.
+# A round at 12 ps added 920 buffers, mostly on scan paths between gated branches, and no setup was lost (run 044).
+set hold_margin 12
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   remove_fillers
   global_route -start_incremental
