@@ -57,3 +57,6 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 043b,stride-gates-at-pins,eco,46,0,14,0,0,15742,87738
 043c,gate-copy-per-column,eco,47,0,16,0,0,15744,88192
 043d,taps-at-sink-centre,eco,46,0,9,0,0,15674,88350
+044a,eco-round-hold-margin-12,eco,49,0,14,0,0,15750,87831
+044,clean-make-signoff-db9f59d,sign-off,59,0,14,0,0,12573,87831
+044e,clean-make-signoff-db9f59d-eco,sign-off,38,0,15,0,0,,87834

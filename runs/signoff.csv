@@ -3,35 +3,35 @@ lis,bench_cycles,3542
 lis,bench_dispatch_issue_cycles,6
 lis,bench_loads_per_cycle,4
 lis,bench_replay_issue_cycles,3
-lis,cell_area_um2,12494.1
+lis,cell_area_um2,12572.6
 lis,core_area_um2,25344.1
 lis,die_area_um2,26213.4
 lis,excepted_endpoints,314
 lis,exceptions,10
-lis,hold_slack_ns,0.006605
+lis,hold_slack_ns,0.013924
 lis,max_delays_ns,11.25
 lis,period_ns,1.25
-lis,power_mw,80.1182
-lis,setup_slack_ns,0.062104
+lis,power_mw,80.1571
+lis,setup_slack_ns,0.059169
 lis,synth_cells,65602
 lis,timed_endpoints,60161
-lis,wire_length_um,1.05898e+06
+lis,wire_length_um,1.06024e+06
 lis_eco,bench_cycles,3542
 lis_eco,bench_dispatch_issue_cycles,6
 lis_eco,bench_loads_per_cycle,4
 lis_eco,bench_replay_issue_cycles,3
-lis_eco,cell_area_um2,12494.3
+lis_eco,cell_area_um2,12572.8
 lis_eco,core_area_um2,25344.1
 lis_eco,die_area_um2,26213.4
 lis_eco,eco_cells_changed,38
-lis_eco,eco_changed_share,0.000437229
+lis_eco,eco_changed_share,0.000432649
 lis_eco,excepted_endpoints,314
 lis_eco,exceptions,10
-lis_eco,hold_slack_ns,0.006374
+lis_eco,hold_slack_ns,0.014538
 lis_eco,max_delays_ns,11.25
 lis_eco,period_ns,1.25
-lis_eco,power_mw,80.4571
-lis_eco,setup_slack_ns,0.038626
+lis_eco,power_mw,80.4967
+lis_eco,setup_slack_ns,0.038449
 lis_eco,synth_cells,65602
 lis_eco,timed_endpoints,60161
-lis_eco,wire_length_um,1.05903e+06
+lis_eco,wire_length_um,1.06028e+06
