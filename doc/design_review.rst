@@ -129,7 +129,7 @@ Findings
        estimated changes stay under 5% of instances at RTL freeze.
      - banned-cell script in CI's flow run and at freeze; the ECO's sign-off
      - 2 banned cells after synthesis and 35 after layout (estimate 35
-       changes); the ECO changed 38 cells, 0.04% (run 042)
+       changes); the ECO changed 38 cells, 0.04% (run 044)
    * - R12
      - Each macro charges 1.345 pJ a clock edge on two clocks, so the IR run
        sees about 105 mW of macro power instead of 36.
@@ -137,7 +137,7 @@ Findings
      - Each macro clock pin has its own clock gate, and the IR figure is
        stated as conservative by the clock-pin energy.
      - sign-off power and IR figures, with the macro share
-     - 80.1 mW, of it 64.4 mW in the macros; IR drop 0.91% (estimate on typical macro views, run 042)
+     - 80.2 mW, of it 64.4 mW in the macros; IR drop 0.91% (estimate on typical macro views, run 044)
    * - F1
      - A ring write reaches the register side, the core is reset before the
        station drops its request, and after release the register side takes

@@ -35,8 +35,8 @@ file              corner and mode                     content
 
 Each Liberty view is written in a session with its corner alone loaded, from
 the constraints without their input driving cells, since a driver would be
-counted into every arc. In the views of run 042 the clock-to-output arc of
-``iss_valid[0]`` starts at 470 ps at SS, 323 ps at TT and 241 ps at FF (first
+counted into every arc. In the views of run 044 the clock-to-output arc of
+``iss_valid[0]`` starts at 471 ps at SS, 323 ps at TT and 241 ps at FF (first
 entry of each table), so the fast view carries the fast delays. The views leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block at its
 crossings and reset inputs. The SDC files are written from the project's
@@ -63,11 +63,11 @@ clock        pin      ``func``         ``shift``        notes
 - The port budgets below count from the mean clock arrival at the block's port
   registers, not from the clock pin. The block's insertion delay from its clock
   pin to that mean arrival is reported with each delivery. It was planned at
-  about 200 ps and is 344 ps at SS in the frozen block and 353 ps after the ECO
-  (sign-off's mean arrival, run 042). The chip's clock tree balances it against
+  about 200 ps and is 344 ps at SS in the frozen block and 354 ps after the ECO
+  (sign-off's mean arrival, run 044). The chip's clock tree balances it against
   the neighbours'.
 - Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in both
-  the frozen block and the ECO (run 042).
+  the frozen block and the ECO (run 044).
 - The block has no generated or divided clock, and it forwards no clock.
 
 Resets

@@ -2,7 +2,7 @@ Release notes
 =============
 
 Release 1.0 of ``lis`` is signed off at both levels. The clean ``make
-signoff`` of commit 078168f (run 042) gave SIGNOFF PASS for the frozen block
+signoff`` of commit db9f59d (run 044) gave SIGNOFF PASS for the frozen block
 ``lis`` and for its kit-update ECO ``lis_eco``, and the project's own checks
 passed in the same run. The frozen design is built on the kit's cell list as
 it stood before the update, and the ECO takes the update on that database.
@@ -26,7 +26,7 @@ file                                corner and mode
 
 Timing that passes through the register files rests on their typical-only
 views, so those figures are estimates. Both sets of views were written in
-run 042.
+run 044.
 
 Limits
 ------
@@ -53,12 +53,13 @@ Known weaknesses
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates, and the IR drop is conservative by their
   clock-pin energy.
-- Hold at FF closes with 6.6 ps in the frozen block and 6.4 ps after the ECO.
+- Hold at FF closes with 13.9 ps in the frozen block and 14.5 ps after the
+  ECO, from a 12 ps aim of the repair round after routing.
 - The ECO's nine-input replacement has acted on no real instance, since the
   frozen netlist holds none.
-- The flow's setup reads about 15 ps pessimistic against sign-off's, since the
+- The flow's setup reads 10 to 15 ps pessimistic against sign-off's, since the
   layout tool's extraction is not sign-off's.
 - Clock gates whose registers spread over both front-end halves are clocked
   up to 219 ps before their last register, which shortens their enable paths.
-  They stand 3 ps behind the worst setup path at sign-off. Four other clock
-  trees were tried and routed worse (run 043).
+  They stand 6 ps behind the worst setup path at sign-off (run 044). Four
+  other clock trees were tried and routed worse (run 043).

@@ -971,10 +971,10 @@ earlier layout (run 038), so the frozen flow keeps 45 ps of setup where repair
 reaches it. The ECO swaps each SLVT adder cell to its LVT twin, holds the size
 of every other start cell so that none moves, and repairs slew with buffers
 and setup by Vt. On the frozen database it replaced all 35 banned cells and
-added three buffers, 38 changes against the budget of 8,691 (10% of 86,911),
-and both its sign-off and the frozen block's passed (run 042). Setup at SS
-fell from +62.1 to +38.6 ps, on the wakeup tags from +65.7 to +54.1 ps and on
-the re-steer paths from +175.3 to +131.7 ps.
+added three buffers, 38 changes against the budget of 8,783 (10% of 87,831),
+and both its sign-off and the frozen block's passed (run 044). Setup at SS
+fell from +59.2 to +38.4 ps, on the wakeup tags from +58.7 to +47.8 ps and on
+the re-steer paths from +175.1 to +130.7 ps.
 
 A replacement of a nine-input cell takes three changes, or four for an
 inverting one (AOI333, OAI333), since its seven-input twin exists only in the
@@ -1002,9 +1002,9 @@ outline            die 323.62 x      fixed at RTL freeze
 scan chains        7 of 1,615 to     placement ``place-depth24``
                    1,618 flops, 1 of
                    102
-routed cells       86,911            clean sign-off (run 042)
-setup, hold        +62.1 ps SS,      clean sign-off (run 042)
-                   +6.6 ps FF
+routed cells       87,831            clean sign-off (run 044)
+setup, hold        +59.2 ps SS,      clean sign-off (run 044)
+                   +13.9 ps FF
 ================== ================= ==========================================
 
 RTL freeze
