@@ -149,7 +149,7 @@ early: $(PLACED_DEF)
 
 # Every step runs even when an earlier one fails, so that one run gives each verdict. The ECO starts from the frozen
 # layout whether or not that layout passed.
-SIGNOFF_STEPS = eq eq-final signoff-lis $(OWN_CHECKS) eco-signoff eq-eco handoff eco-handoff
+SIGNOFF_STEPS = eq eq-final signoff-lis $(OWN_CHECKS) eco-signoff eq-eco eco-checks handoff eco-handoff
 
 signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" \

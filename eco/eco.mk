@@ -6,7 +6,7 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_START := build/pnr/final.odb
 ECO_SIGNOFF_CONFIG := signoff/lis_eco.toml
 
-.PHONY: kit-update eco-layout eco-signoff
+.PHONY: kit-update eco-layout eco-signoff eco-checks
 
 # KIT UPDATE
 # The updated views are written from the kit's own files at build time, and the log keeps one row of each layer.
@@ -53,6 +53,14 @@ FROZEN_CELLS = $(shell echo 'source scripts/netlist_cells.tcl; puts [tcl::mathop
 
 eco-signoff: $(SYNTH_DIR)/lis.v $(FROZEN_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D frozen_cells=$(FROZEN_CELLS)
+
+# OWN CHECKS OF THE ECO NETLIST
+# The ECO's netlist is handed off too, and equivalence holds scan_en at 0, so its chains are shifted again. Its logs go
+# to a folder of their own.
+eco-checks: $(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory -k scan-shift reset-x SCAN_DIR=$(ECO_DIR)/scan SCAN_NETLIST=$(ECO_DIR)/final.v \
+	  RESET_X_NETLISTS=$(ECO_DIR)/final.v
+	tclsh scripts/slvt_share.tcl $(ECO_DIR)/final.v
 
 # HAND-OFF VIEWS
 # The ECO's views are timed with the updated extraction rules.
