@@ -175,3 +175,96 @@ reset-x-selftest: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v
 	  --top lis_reset_x_tb $(GATE_SIM_FLAGS),(iss_valid|crd_count) is unknown)
 	@$(call scan_must_fail,reset_missing,$(MAKE) --no-print-directory reset-x \
 	  RESET_X_NETLISTS=$(SCAN_SELFTEST_DIR)/missing.v,missing)
+
+# TIMED SCAN SHIFT
+# The routed netlist shifts with the layout's delays and timing checks in mode shift: the slow corner's maximum
+# delays and the fast corner's minimum delays. Negative limits act through the cell models' delayed pins, a
+# violation sets its flop unknown, and the register files are timed at their pins.
+TIMED_DIR := $(SCAN_DIR)/timed
+TIMED_SELFTEST_DIR := $(TIMED_DIR)/selftest
+TIMED_NETLIST ?= $(FINAL_NETLIST)
+TIMED_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+TIMED_SDF_DIR ?= $(SDF_DIR)
+TIMED_CORNERS := SS:max FF:min
+TIMED_SIM_FLAGS = --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --seed 1 -neg_tchk -tchk_xgen \
+  -sdf_macro fakeregfile_128x64,fakeregfile_32x46
+
+.PHONY: scan-shift-timed scan-shift-timed-selftest
+OWN_CHECKS += scan-shift-timed
+
+# $(call timed_inputs,TARGET)
+define timed_inputs
+	@$(call need_files,$(1),$(TIMED_NETLIST) $(TIMED_CHAINS) $(MACRO_MODELS),make finish)
+	@$(call need_files,$(1),$(TIMED_SDF_DIR)/lis_SS_shift.sdf $(TIMED_SDF_DIR)/lis_FF_shift.sdf,make sdf)
+	@mkdir -p $(TIMED_DIR)
+	@tclsh scripts/scan_chains.tcl table $(TIMED_CHAINS) $(TIMED_DIR)/scan_chains.svh > $(TIMED_DIR)/chains.log \
+	  || { cat $(TIMED_DIR)/chains.log; exit 1; }
+	@printf '%s\n' $(GATE_MODELS) $(TIMED_NETLIST) tb/scan_shift_tb.sv > $(TIMED_DIR)/shift.f
+endef
+
+# $(call timed_sim,RUN,CORNER,DELAYS,SDF): RUN.log and RUN.tchk hold the run and its violations. The wires into
+# the output ports are counted from the SDF, since the simulator leaves exactly those out, and so is the most
+# negative delay, which the simulator sets to zero.
+timed_sim = rc=0; $(SIM) sim -f $(TIMED_DIR)/shift.f --top lis_scan_tb $(TIMED_SIM_FLAGS) +incdir+$(TIMED_DIR) \
+  -sdf $(3):lis_scan_tb.dut=$(4) -tchk_report $(1).tchk > $(1).log 2>&1 || rc=$$?; \
+  tclsh tools/timed_shift.tcl $(2) $(1).log $(1).tchk $$rc $$(grep -c -E '^ *\(INTERCONNECT [^ ]+ [^/ ]+ \(' $(4)) \
+    $$(grep -E '^ *\((IOPATH|INTERCONNECT) ' $(4) | grep -o -E '\(-[0-9.]+' | tr -d '(-' | sort -g | tail -n 1)
+
+scan-shift-timed: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v \
+  $(TIMED_SDF_DIR)/lis_SS_shift.sdf $(TIMED_SDF_DIR)/lis_FF_shift.sdf
+	$(call timed_inputs,$@)
+	@status=0; for pair in $(TIMED_CORNERS); do \
+	  corner=$${pair%:*}; \
+	  $(call timed_sim,$(TIMED_DIR)/shift_$$corner,$$corner,$${pair#*:},$(TIMED_SDF_DIR)/lis_$${corner}_shift.sdf) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# SELF-TESTS OF THE TIMED SHIFT
+# Each SDF has one fault at the middle flop of chain 3 and must fail on it, with chain 3 the only one wrong:
+#   clock_late   1 ns more into its clock pin at FF, so it takes its neighbour's new bit and the chain loses one
+#   scan_in_late 9.95 ns more into its scan input at SS, past the next edge, so the chain gains one
+#   hold_limit   a 1 ns hold limit on its scan input at FF, which the timing check must catch
+# Three more carry an instance that matches no cell, a construct that does not parse and a delay of -5 ps, and the
+# last has no SDF.
+# $(call timed_must_fail,NAME,CORNER,DELAYS,SDF,PATTERN)
+timed_must_fail = if ( $(call timed_sim,$(TIMED_SELFTEST_DIR)/$(1),$(2),$(3),$(4)) ) \
+    > $(TIMED_SELFTEST_DIR)/$(1).out 2>&1; then echo "$@: $(1) passed"; exit 1; \
+  elif grep -q -E "$(5)" $(TIMED_SELFTEST_DIR)/$(1).out; then \
+    echo "$@: $(1) fails as it must: $$(grep -m 1 -E "$(5)" $(TIMED_SELFTEST_DIR)/$(1).out)"; \
+  else echo "$@: $(1) fails, but not on '$(5)' (see $(TIMED_SELFTEST_DIR)/$(1).out)"; exit 1; fi
+
+# $(call only_chain_3,NAME)
+only_chain_3 = grep -q -x '.*FAIL: chains wrong: 3' $(TIMED_SELFTEST_DIR)/$(1).out \
+  || { echo "$@: $(1) breaks another chain than 3 (see $(TIMED_SELFTEST_DIR)/$(1).out)"; exit 1; }
+
+scan-shift-timed-selftest: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v
+	$(call timed_inputs,$@)
+	@rm -rf $(TIMED_SELFTEST_DIR) && mkdir -p $(TIMED_SELFTEST_DIR) $(SCAN_SELFTEST_DIR)
+	@tclsh scripts/scan_chains.tcl sdf $(TIMED_CHAINS) $(TIMED_SDF_DIR)/lis_FF_shift.sdf clock 1000 3 \
+	  $(TIMED_SELFTEST_DIR)/clock_late.sdf
+	@tclsh scripts/scan_chains.tcl sdf $(TIMED_CHAINS) $(TIMED_SDF_DIR)/lis_SS_shift.sdf wire 9950 3 \
+	  $(TIMED_SELFTEST_DIR)/scan_in_late.sdf
+	@tclsh scripts/scan_chains.tcl sdf $(TIMED_CHAINS) $(TIMED_SDF_DIR)/lis_FF_shift.sdf hold 1000 3 \
+	  $(TIMED_SELFTEST_DIR)/hold_limit.sdf
+	@length=$$(awk '$$1 == "chain" && $$2 == 3 { print $$NF }' $(TIMED_CHAINS)); \
+	$(call timed_must_fail,clock_late,FF,min,$(TIMED_SELFTEST_DIR)/clock_late.sdf,chain 3 .* comes out after $$((length - 1)) shifts); \
+	$(call only_chain_3,clock_late); \
+	$(call timed_must_fail,scan_in_late,SS,max,$(TIMED_SELFTEST_DIR)/scan_in_late.sdf,chain 3 .* comes out after $$((length + 1)) shifts); \
+	$(call only_chain_3,scan_in_late)
+	@$(call timed_must_fail,hold_limit,FF,min,$(TIMED_SELFTEST_DIR)/hold_limit.sdf,violations on 1 instances)
+	@grep -q 'first violation: \$$hold at ' $(TIMED_SELFTEST_DIR)/hold_limit.out \
+	  || { echo "$@: hold_limit fails on another check than hold"; exit 1; }
+	@$(call only_chain_3,hold_limit)
+	@sed '0,/(INSTANCE [^)]/s/(INSTANCE /(INSTANCE missing_/' $(TIMED_SDF_DIR)/lis_SS_shift.sdf \
+	  > $(TIMED_SELFTEST_DIR)/unmatched.sdf
+	@$(call timed_must_fail,unmatched,SS,max,$(TIMED_SELFTEST_DIR)/unmatched.sdf,cells: .* 1 not found)
+	@sed '0,/^ *(INTERCONNECT /s/(INTERCONNECT /(INTERCONNECTS /' $(TIMED_SDF_DIR)/lis_SS_shift.sdf \
+	  > $(TIMED_SELFTEST_DIR)/unparsed.sdf
+	@$(call timed_must_fail,unparsed,SS,max,$(TIMED_SELFTEST_DIR)/unparsed.sdf,constructs skipped: 1)
+	@sed '0,/(IOPATH A Y ([0-9.]*::/s/(IOPATH A Y ([0-9.]*::/(IOPATH A Y (-5.000::/' $(TIMED_SDF_DIR)/lis_FF_shift.sdf \
+	  > $(TIMED_SELFTEST_DIR)/negative.sdf
+	@$(call timed_must_fail,negative,FF,min,$(TIMED_SELFTEST_DIR)/negative.sdf,the most negative -5.000 ps)
+	@rm -f $(TIMED_SELFTEST_DIR)/*.sdf
+	@$(call scan_must_fail,timed_missing,$(MAKE) --no-print-directory scan-shift-timed \
+	  TIMED_SDF_DIR=$(TIMED_SELFTEST_DIR)/missing,missing/lis_SS_shift.sdf)
