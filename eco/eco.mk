@@ -55,11 +55,12 @@ eco-signoff: $(SYNTH_DIR)/lis.v $(FROZEN_NETLIST) $(ECO_DIR)/final.def $(ECO_DIR
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D frozen_cells=$(FROZEN_CELLS)
 
 # OWN CHECKS OF THE ECO NETLIST
-# The ECO's netlist is handed off too, and equivalence holds scan_en at 0, so its chains are shifted again. Its logs go
-# to a folder of their own.
-eco-checks: $(ECO_DIR)/final.v
-	$(MAKE) --no-print-directory -k scan-shift reset-x SCAN_DIR=$(ECO_DIR)/scan SCAN_NETLIST=$(ECO_DIR)/final.v \
-	  RESET_X_NETLISTS=$(ECO_DIR)/final.v
+# The ECO's netlist is handed off too, and equivalence holds scan_en at 0, so its chains are shifted again, without
+# and with the delays of its layout on the updated kit. Its logs go to a folder of their own.
+eco-checks: $(ECO_DIR)/final.v $(ECO_DIR)/final.odb $(KIT_VIEWS)
+	$(MAKE) --no-print-directory -k scan-shift reset-x scan-shift-timed SCAN_DIR=$(ECO_DIR)/scan \
+	  SCAN_NETLIST=$(ECO_DIR)/final.v RESET_X_NETLISTS=$(ECO_DIR)/final.v TIMED_NETLIST=$(ECO_DIR)/final.v \
+	  SDF_DIR=$(ECO_DIR)/sdf SDF_DATABASE=$(ECO_DIR)/final.odb SDF_RULES=$(KIT_DIR)/rcx_patterns.rules
 	tclsh scripts/slvt_share.tcl $(ECO_DIR)/final.v
 
 # HAND-OFF VIEWS

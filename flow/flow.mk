@@ -225,3 +225,25 @@ handoff: $(HANDOFF_DIR)/frozen/lis.lef
 $(HANDOFF_DIR)/frozen/lis.lef: $(PNR_DIR)/final.odb $(FINAL_GDS) flow/handoff.tcl
 	$(call handoff_views,$(PNR_DIR)/final.odb,$(FINAL_NETLIST),$(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_DIR)/frozen)
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/frozen/lis.gds
+
+# DELAYS FOR TIMED SIMULATION
+# The routed layout's delays and timing checks in mode shift, one SDF a corner. Parasitics come from sign-off's
+# extraction where SDF_SPEF_DIR names its folder, and are extracted here otherwise.
+SDF_DIR := build/sdf
+SDF_DATABASE ?= $(PNR_DIR)/final.odb
+SDF_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+SDF_SPEF_DIR ?=
+SDF_CORNERS := SS FF
+
+.PHONY: sdf
+sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/lis_$(corner)_shift.sdf)
+
+$(SDF_DIR)/lis_%_shift.sdf: $(SDF_DATABASE) $(SDF_RULES) flow/sdf.tcl $(SDC) $(PNR_COMMON)
+	@mkdir -p $(SDF_DIR)/logs
+	@$(if $(SDF_SPEF_DIR),test -s $(SDF_SPEF_DIR)/$*.spef || { echo "sdf: $(SDF_SPEF_DIR)/$*.spef is missing" >&2; exit 1; })
+	@FLOW_RESULTS=$(SDF_DIR) FLOW_SDC=$(SDC) FLOW_DATABASE=$(SDF_DATABASE) FLOW_RULES=$(SDF_RULES) \
+	  FLOW_SPEF=$(if $(SDF_SPEF_DIR),$(SDF_SPEF_DIR)/$*.spef) FLOW_CORNER=$* FLOW_MODE=shift FLOW_SDF=$@ \
+	  $(call pnr_command,flow/sdf.tcl,$(SDF_DIR)/logs/sdf_$*.log) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(SDF_DIR)/logs/sdf_$*.log | tail -n 20; exit 1; }
+	@test -s $@
+	@grep -E 'write_sdf|VIOLATED' $(SDF_DIR)/logs/sdf_$*.log || true

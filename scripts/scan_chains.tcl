@@ -125,9 +125,70 @@ proc write_fault {chains chain_index netlist kind path} {
     SI $old_net -> $new_net"
 }
 
+# BROKEN TIMING
+# A copy of an SDF with one timing fault at the middle flop of a chain, for the self-test of the timed shift:
+#   clock  AMOUNT ps more on the wire into its clock pin
+#   wire   AMOUNT ps more on the wire into its scan input
+#   hold   every hold limit of its scan input set to AMOUNT ps
+proc sdf_name {name} {
+  regsub -all {([^A-Za-z0-9_])} [string map {\\ {}} $name] {\\\1}
+}
+
+proc add_to_values {text amount} {
+  set result ""
+  set start 0
+  foreach range [regexp -all -inline -indices -- {-?[0-9]+\.[0-9]+} $text] {
+    lassign $range first last
+    append result [string range $text $start [expr {$first - 1}]]
+    append result [format %.4f [expr {[string range $text $first $last] + $amount}]]
+    set start [expr {$last + 1}]
+  }
+  append result [string range $text $start end]
+}
+
+proc write_sdf_fault {chains chain_index sdf kind amount path} {
+  set chain [lindex $chains $chain_index]
+  set flops [dict get $chain flops]
+  set middle [expr {[llength $flops] / 2}]
+  set flop [sdf_name [lindex $flops $middle]]
+  switch -- $kind {
+    clock { set load "$flop/CLK" }
+    wire { set load "$flop/SI" }
+    hold { set load "" }
+    default { error "unknown timing fault $kind" }
+  }
+
+  set in [open $sdf r]
+  set out [open $path w]
+  set changed 0
+  set in_flop 0
+  while {[gets $in line] >= 0} {
+    if {$load ne ""} {
+      if {[string first $load $line] >= 0 && [regexp {^(\s*\(INTERCONNECT \S+ (\S+))(.*)$} $line -> head pin values]
+          && $pin eq $load} {
+        set line "$head[add_to_values $values $amount]"
+        incr changed
+      }
+    } elseif {[regexp {^\s*\(INSTANCE ?(.*)\)$} $line -> instance]} {
+      set in_flop [expr {$instance eq $flop}]
+    } elseif {$in_flop && [regexp {^(\s*\(HOLD .*\((pos|neg)edge SI\).*) \([-0-9.:]+\)\)$} $line -> head]} {
+      set line "$head ([format %.4f $amount]::[format %.4f $amount]))"
+      incr changed
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$changed == 0 && $load eq ""} { error "$sdf has no hold limit on the SI of $flop" }
+  if {$changed == 0} { error "$sdf has no wire into $load" }
+  puts "scan_chains: $kind: chain $chain_index flop $middle of [llength $flops] ([lindex $flops $middle]),\
+    $amount ps on $changed [expr {$changed == 1 ? {line} : {lines}}]"
+}
+
 # COMMANDS
 #   table CHAIN_FILE INCLUDE
 #   fault CHAIN_FILE NETLIST cut|skip CHAIN OUT_NETLIST
+#   sdf CHAIN_FILE SDF clock|wire|hold AMOUNT CHAIN OUT_SDF
 set chain_count 8
 set command [lindex $argv 0]
 if {[catch {
@@ -143,6 +204,10 @@ if {[catch {
     fault {
       lassign [lrange $argv 2 end] netlist kind chain_index path
       write_fault $chains $chain_index $netlist $kind $path
+    }
+    sdf {
+      lassign [lrange $argv 2 end] sdf kind amount chain_index path
+      write_sdf_fault $chains $chain_index $sdf $kind $amount $path
     }
     default { error "unknown command '$command'" }
   }
