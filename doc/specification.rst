@@ -180,7 +180,10 @@ No row is read and written in one cycle
 
 Reads are synchronous. The address is sampled at the clock edge and data appear
 about 220 ps later. A read and a write of one row at the same edge are
-undefined in the macro model, and the design never makes one.
+undefined, and the design never makes one. The macro models return unknown
+data for such a read and report an error once the macro's clock pins have been
+idle for eight cycles, since before reset and in scan shift the clocks run
+with arbitrary enables and addresses.
 
 - Payload macros. An insert writes only an entry that the registered free
   vector shows free. An entry selected in cycle ``c`` has its read address
