@@ -2,10 +2,11 @@ Release notes
 =============
 
 Release 1.0 of ``lis`` is signed off at both levels. The clean ``make
-signoff`` of commit db9f59d (run 044) gave SIGNOFF PASS for the frozen block
-``lis`` and for its kit-update ECO ``lis_eco``, and the project's own checks
-passed in the same run. The frozen design is built on the kit's cell list as
-it stood before the update, and the ECO takes the update on that database.
+signoff`` of commit 565787e with the release bars (run 047) gave SIGNOFF PASS
+for the frozen block ``lis`` and for its kit-update ECO ``lis_eco``, and the
+project's own checks passed in the same run. The frozen design is built on
+the kit's cell list as it stood before the update, and the ECO takes the
+update on that database.
 
 Views
 -----
@@ -26,7 +27,7 @@ file                                corner and mode
 
 Timing that passes through the register files rests on their typical-only
 views, so those figures are estimates. Both sets of views were written in
-run 044.
+run 047.
 
 Limits
 ------
@@ -47,9 +48,12 @@ removed.
 Known weaknesses
 ----------------
 
-- Scan shift is simulated without delays, on the frozen netlist only, and no
-  ATPG has been run.
-- Three mutants survive that change nothing at the ports.
+- Scan shift is simulated with the routed delays at SS and FF, on the frozen
+  and the ECO netlist, but capture cycles are not simulated and no ATPG has
+  been run.
+- Two mutants survive that no stimulus under the interface reaches (run 046).
+- The RTL's assertions can fire at time 0 from a random start state, since
+  their guard flop is only checked for unknown bits.
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates, and the IR drop is conservative by their
   clock-pin energy.
