@@ -25,7 +25,8 @@ compare figures with the record; write it in a run of your own``). The record
 of run 044 was kept, and this run compared its figures with it. An earlier
 run of commit a253336 with ``--release`` passed ``lis`` (29 passed) and was
 stopped during the ECO's sign-off, once the later commits had changed the
-checks that it ran.
+checks that it ran. The run table lists both as 047a and 047b, without
+figures, since neither sign-off's figures were read.
 
 ======================= ========= ======== ============================================
 step                    verdict   time     note

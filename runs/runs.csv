@@ -60,5 +60,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 044a,eco-round-hold-margin-12,eco,49,0,14,0,0,15750,87831
 044,clean-make-signoff-db9f59d,sign-off,59,0,14,0,0,12573,87831
 044e,clean-make-signoff-db9f59d-eco,sign-off,38,0,15,0,0,,87834
+047a,release-make-signoff-a253336-stopped,sign-off,,,,,,,
+047b,release-record-make-signoff-565787e-refused,gds,,,,,,,
 047,release-make-signoff-565787e,sign-off,59,0,14,0,0,12573,87831
 047e,release-make-signoff-565787e-eco,sign-off,38,0,15,0,0,,87834
