@@ -1,5 +1,5 @@
 # TESTBENCH IN THE SIMULATOR
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD_DIR)/bench
 BENCH_SIM_FILES = $(RTL_FILES) models/fakeregfile_128x64.v models/fakeregfile_32x46.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v model/lis_model.sv tb/lis_tb.sv
@@ -56,7 +56,7 @@ bench-random: $(BENCH_DIR)/sim.f
 
 # SCAN SHIFT AND FOUR-STATE RESET
 # Both run the netlists as the flow left them and fail where one is missing: make place (or make synth) builds them.
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD_DIR)/scan
 SCAN_THREADS ?= 3
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt

@@ -24,7 +24,19 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_32x46.lib
 read_liberty {*}$libraries
-set_dont_use $::env(DONT_USE_CELLS)
+
+# A build on the updated kit (FLOW_KIT names the folder of its views) leaves out the banned cells and estimates
+# wires with the updated layer RC.
+set set_rc_file $platform/setRC.tcl
+set banned_cells {}
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+  set set_rc_file $::env(FLOW_KIT)/setRC.tcl
+  set channel [open $::env(FLOW_KIT)/dont_use.txt]
+  set banned_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {![llength $banned_cells]} { error "synth.tcl: $::env(FLOW_KIT)/dont_use.txt names no banned cell" }
+}
+set_dont_use [concat $::env(DONT_USE_CELLS) $banned_cells]
 
 set library_list [open $out_dir/libraries.txt w]
 puts $library_list [join $libraries "\n"]
@@ -36,7 +48,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_32x46.lef
-flow_source $platform/setRC.tcl
+flow_source $set_rc_file
 
 # HIERARCHY
 # A count of cells by unit keeps every module as a level of its own (make synth-units); the netlist of the flow is
