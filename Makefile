@@ -8,11 +8,38 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/lis.sdc
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/lis.toml
+export FLOW_HOME ?= /opt/orfs/flow
+
+# LEVELS
+# Release 1.0 (lis, 800 MHz, on the kit as it stood before its update) builds in build/. The 900 MHz grade builds
+# the same RTL on the updated kit in a folder of its own: make LEVEL=lis_900 TARGET. The grade reaches every tool
+# through LIS_GRADE, and the updated kit through FLOW_KIT.
+LEVEL ?= lis
+# The grade's floorplan takes die, rows, macros and pins from release 1.0's (SLOT_DEF), and its sign-off holds the
+# pins to release 1.0's routed layout (SLOT_LAYOUT). make signoff-900 builds both first.
+ifeq ($(LEVEL),lis)
+BUILD_DIR := build
+export LIS_GRADE := 800
+export FLOW_KIT :=
+LEVEL_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SLOT_DEF :=
+SLOT_LAYOUT :=
+HANDOFF_NAME := frozen
+else ifeq ($(LEVEL),lis_900)
+BUILD_DIR := build/lis_900
+export LIS_GRADE := 900
+export FLOW_KIT := build/kit
+LEVEL_RULES := build/kit/rcx_patterns.rules
+SLOT_DEF := build/pnr/1_floorplan.def
+SLOT_LAYOUT := build/pnr/final.def
+HANDOFF_NAME := lis_900
+else
+$(error LEVEL is lis or lis_900, not $(LEVEL))
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # A run after a change that moves the main figures renews their record: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-export FLOW_HOME ?= /opt/orfs/flow
 
 # CELLS NEVER CHOSEN
 # The kit's own small cells (x1p and xp sizes), which the platform keeps out of its flow
@@ -24,7 +51,7 @@ DONT_USE_CELLS += DFFHQx4* DFFL* DFFASRHQN*
 # Latches, since every register must be a scan flip-flop
 DONT_USE_CELLS += DHL* DLL*
 
-.PHONY: synth synth-trial synth-units eq eq-synth eq-place early ci signoff signoff-lis bench coverage FORCE
+.PHONY: synth synth-trial synth-units eq eq-synth eq-place early ci signoff signoff-level bench coverage FORCE
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
@@ -36,7 +63,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 
 # The layout stages, the protocol models and the simulator runs come from the fragments of their owners.
 -include flow/flow.mk
@@ -45,13 +72,13 @@ SYNTH_DIR := build/synth
 -include eco/eco.mk
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(if $(FLOW_KIT),$(KIT_VIEWS))
 
 synth: $(SYNTH_DIR)/lis.v $(SYNTH_DIR)/lis.sdc $(SYNTH_DIR)/cells.txt
 	@cat $(SYNTH_DIR)/cells.txt
 
-$(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS))
+$(SYNTH_DIR)/inputs.sha: $(if $(FLOW_KIT),$(KIT_VIEWS)) FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS) grade $(LIS_GRADE))
 
 $(SYNTH_DIR)/lis.v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/lis.v
@@ -66,7 +93,7 @@ $(SYNTH_DIR)/lis.sdc: $(SYNTH_DIR)/lis.v
 	cp $(SDC) $@
 
 # Sizing runs at another QUEUE_DEPTH, beside the main netlist: make synth-trial QUEUE_DEPTH=24
-TRIAL_DIR = build/synth/depth$(QUEUE_DEPTH)
+TRIAL_DIR = $(SYNTH_DIR)/depth$(QUEUE_DEPTH)
 
 synth-trial:
 	test -n "$(QUEUE_DEPTH)"
@@ -77,7 +104,7 @@ synth-trial:
 	cat $(TRIAL_DIR)/cells.txt
 
 # Standard cells and flip-flops by unit, from a synthesis that keeps every module as a level: make synth-units
-UNITS_DIR := build/synth/units
+UNITS_DIR := $(SYNTH_DIR)/units
 
 synth-units:
 	rm -rf $(UNITS_DIR)
@@ -86,62 +113,64 @@ synth-units:
 	python3 scripts/unit_cells.py $(UNITS_DIR)/lis.v | tee $(UNITS_DIR)/units.txt
 
 # EQUIVALENCE
+EQ_DIR := $(BUILD_DIR)/eq
+
 # $(call equivalence,NAME,NETLIST,STAGES_DIR)
 define equivalence
-	rm -rf build/eq/$(1)/in build/eq/$(1)/pass
-	mkdir -p build/eq/$(1)/in
-	$(call reference_command,build/eq/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
-	  > build/eq/$(1)/ref.log 2>&1 || { tail -n 30 build/eq/$(1)/ref.log; exit 1; }
-	$(call equiv_job_command,build/eq/$(1),$(2),$(3),$(SYNTH_DIR)/libraries.txt)
-	$(call equiv_command,build/eq/$(1)) || { tail -n 30 build/eq/$(1)/run.log; exit 1; }
-	grep -m 1 'Verdict' build/eq/$(1)/run.log
-	touch build/eq/$(1)/pass
+	rm -rf $(EQ_DIR)/$(1)/in $(EQ_DIR)/$(1)/pass
+	mkdir -p $(EQ_DIR)/$(1)/in
+	$(call reference_command,$(EQ_DIR)/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
+	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -n 30 $(EQ_DIR)/$(1)/ref.log; exit 1; }
+	$(call equiv_job_command,$(EQ_DIR)/$(1),$(2),$(3),$(SYNTH_DIR)/libraries.txt)
+	$(call equiv_command,$(EQ_DIR)/$(1)) || { tail -n 30 $(EQ_DIR)/$(1)/run.log; exit 1; }
+	grep -m 1 'Verdict' $(EQ_DIR)/$(1)/run.log
+	touch $(EQ_DIR)/$(1)/pass
 endef
 
 eq: eq-synth $(if $(PLACED_NETLIST),eq-place)
 
-eq-synth: build/eq/synth/pass
+eq-synth: $(EQ_DIR)/synth/pass
 
-build/eq/synth/inputs.sha: $(SYNTH_DIR)/lis.v FORCE
+$(EQ_DIR)/synth/inputs.sha: $(SYNTH_DIR)/lis.v FORCE
 	$(call stamp,$(SYNTH_DIR)/lis.v $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
-build/eq/synth/pass: build/eq/synth/inputs.sha
+$(EQ_DIR)/synth/pass: $(EQ_DIR)/synth/inputs.sha
 	$(call equivalence,synth,$(SYNTH_DIR)/lis.v,$(SYNTH_DIR)/stages)
 
-eq-place: build/eq/place/pass
+eq-place: $(EQ_DIR)/place/pass
 
-build/eq/place/inputs.sha: $(SYNTH_DIR)/lis.v $(PLACED_NETLIST) FORCE
+$(EQ_DIR)/place/inputs.sha: $(SYNTH_DIR)/lis.v $(PLACED_NETLIST) FORCE
 	@test -n "$(PLACED_NETLIST)" || { echo "eq-place: the flow names no placed netlist (PLACED_NETLIST)" >&2; exit 1; }
 	$(call stamp,$(PLACED_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
-build/eq/place/pass: build/eq/place/inputs.sha
+$(EQ_DIR)/place/pass: $(EQ_DIR)/place/inputs.sha
 	$(call equivalence,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 
 # The routed netlists: the frozen layout's and the ECO's, each against the RTL.
 .PHONY: eq-final eq-eco
 
-eq-final: build/eq/final/pass
+eq-final: $(EQ_DIR)/final/pass
 
-build/eq/final/inputs.sha: $(SYNTH_DIR)/lis.v $(FINAL_NETLIST) FORCE
+$(EQ_DIR)/final/inputs.sha: $(SYNTH_DIR)/lis.v $(FINAL_NETLIST) FORCE
 	$(call stamp,$(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
-build/eq/final/pass: build/eq/final/inputs.sha
+$(EQ_DIR)/final/pass: $(EQ_DIR)/final/inputs.sha
 	$(call equivalence,final,$(FINAL_NETLIST),$(SYNTH_DIR)/stages)
 
-eq-eco: build/eq/eco/pass
+eq-eco: $(EQ_DIR)/eco/pass
 
-build/eq/eco/inputs.sha: $(SYNTH_DIR)/lis.v $(ECO_DIR)/final.v FORCE
+$(EQ_DIR)/eco/inputs.sha: $(SYNTH_DIR)/lis.v $(ECO_DIR)/final.v FORCE
 	$(call stamp,$(ECO_DIR)/final.v $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
 
-build/eq/eco/pass: build/eq/eco/inputs.sha
+$(EQ_DIR)/eco/pass: $(EQ_DIR)/eco/inputs.sha
 	$(call equivalence,eco,$(ECO_DIR)/final.v,$(SYNTH_DIR)/stages)
 
 # SIGN-OFF
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 coverage:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only coverage,mutants --out build/signoff/coverage
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only coverage,mutants --out $(BUILD_DIR)/signoff/coverage
 
 early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF (PLACED_DEF)" >&2; exit 1; }
@@ -149,7 +178,9 @@ early: $(PLACED_DEF)
 
 # Every step runs even when an earlier one fails, so that one run gives each verdict. The ECO starts from the frozen
 # layout whether or not that layout passed.
-SIGNOFF_STEPS = eq eq-final signoff-lis $(OWN_CHECKS) eco-signoff eq-eco eco-checks handoff eco-handoff
+SIGNOFF_STEPS_lis = eq eq-final signoff-level $(OWN_CHECKS) eco-signoff eq-eco eco-checks handoff eco-handoff
+SIGNOFF_STEPS_lis_900 = eq eq-final signoff-level $(OWN_CHECKS) handoff
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(LEVEL))
 
 signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" \
@@ -167,8 +198,17 @@ signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-signoff-lis: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
+signoff-level: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS) $(SLOT_LAYOUT)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# THE 900 MHZ GRADE
+# One command builds the grade from a clean checkout and signs it off, after release 1.0's layout, whose floorplan
+# gives the grade its slot and whose pins the grade's sign-off holds it to.
+.PHONY: signoff-900
+
+signoff-900:
+	$(MAKE) --no-print-directory LEVEL=lis build/pnr/1_floorplan.def build/pnr/final.def kit-update
+	$(MAKE) --no-print-directory LEVEL=lis_900 signoff
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that

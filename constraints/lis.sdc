@@ -9,7 +9,27 @@ if {$mode ni {func shift flow}} {
   error "lis.sdc: unknown mode $mode"
 }
 
-set core_period 1250
+# SPEED GRADE
+# Release 1.0 runs the core clock at 800 MHz and the grade lis_900 at 900 MHz. The neighbours run at the same grade,
+# so each core-clock port budget is a fixed share of the period.
+set grade 800
+if {[info exists ::env(LIS_GRADE)]} {
+  set grade $::env(LIS_GRADE)
+}
+set grade_periods {800 1250 900 1111}
+if {![dict exists $grade_periods $grade]} {
+  error "lis.sdc: unknown speed grade $grade"
+}
+set core_period [dict get $grade_periods $grade]
+
+# A budget is rounded up to 0.1 ps, which keeps it on the safe side of its share.
+proc period_share {period percent} {
+  expr {ceil($period * $percent * 10 / 100.0) / 10.0}
+}
+set dispatch_in [period_share $core_period 48]
+set wakeup_in [period_share $core_period 40]
+set agu_in [period_share $core_period 35.2]
+set core_out [period_share $core_period 56]
 if {$mode eq "shift"} {
   set core_period 10000
 }
@@ -60,17 +80,17 @@ set resets [get_ports {core_rst_n ring_rst_n}]
 
 if {$mode ne "shift"} {
   # NORTH EDGE
-  set_input_delay {*}$core_outside -max 600 [get_ports dsp_*]
+  set_input_delay {*}$core_outside -max $dispatch_in [get_ports dsp_*]
   set_input_delay {*}$core_outside -min 0 [get_ports dsp_*]
-  set_input_delay {*}$core_outside -max 500 [get_ports wku_*]
+  set_input_delay {*}$core_outside -max $wakeup_in [get_ports wku_*]
   set_input_delay {*}$core_outside -min 0 [get_ports wku_*]
-  set_output_delay {*}$core_outside -max 700 [get_ports crd_*]
+  set_output_delay {*}$core_outside -max $core_out [get_ports crd_*]
   set_output_delay {*}$core_outside -min 0 [get_ports crd_*]
 
   # SOUTH EDGE
-  set_input_delay {*}$core_outside -max 440 [get_ports agu_*]
+  set_input_delay {*}$core_outside -max $agu_in [get_ports agu_*]
   set_input_delay {*}$core_outside -min 0 [get_ports agu_*]
-  set_output_delay {*}$core_outside -max 700 [get_ports iss_*]
+  set_output_delay {*}$core_outside -max $core_out [get_ports iss_*]
   set_output_delay {*}$core_outside -min 0 [get_ports iss_*]
 
   # WEST EDGE
@@ -80,7 +100,7 @@ if {$mode ne "shift"} {
   set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
 
   # EAST EDGE
-  set scan_enable_delay 600
+  set scan_enable_delay $dispatch_in
   if {$mode eq "flow"} {
     # The layout flow times scan_en at the functional clock only to repair hold on the shift paths. Its setup belongs
     # to the 10 ns shift clock, so it is taken to arrive at the clock edge.
@@ -88,11 +108,17 @@ if {$mode ne "shift"} {
   }
   set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$core_outside -max 600 [get_ports test_mode]
+  if {$mode eq "flow"} {
+    # scan_en also reaches the ring registers, which only scan shift makes a timed path, with both clocks at 10 ns.
+    # At the core clock the timer pairs it with the nearest ring edge, 1 ps away at 900 MHz, so its setup is bounded
+    # by the shift period instead. Hold stays timed for the shift paths' repair.
+    set_max_delay $ring_period -from [get_ports scan_en] -to [get_clocks ring_clk]
+  }
+  set_input_delay {*}$core_outside -max $dispatch_in [get_ports test_mode]
   set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
-  set_input_delay {*}$core_outside -max 600 $core_scan_in
+  set_input_delay {*}$core_outside -max $dispatch_in $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
-  set_output_delay {*}$core_outside -max 700 $core_scan_out
+  set_output_delay {*}$core_outside -max $core_out $core_scan_out
   set_output_delay {*}$core_outside -min 0 $core_scan_out
   set_input_delay {*}$ring_outside -max 4500 $ring_scan_in
   set_input_delay {*}$ring_outside -min 0 $ring_scan_in

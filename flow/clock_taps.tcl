@@ -11,7 +11,7 @@ read_db $::env(FLOW_DATABASE)
 set ::clock_tree_built 1
 
 # The wires are extracted before the constraints are read, as in the final stage.
-extract_for_timing $platform_dir/rcx_patterns.rules
+extract_for_timing $extraction_rules
 read_constraints
 set_propagated_clock [all_clocks]
 

@@ -14,7 +14,6 @@ set ::clock_tree_built 1
 # EXTRACTED WIRES
 # The kit has one set of extraction rules, which sign-off uses at both corners. The wires are extracted before the
 # constraints are read, since the port budgets count from the register nearest the extracted mean clock arrival.
-set extraction_rules $platform_dir/rcx_patterns.rules
 extract_for_timing $extraction_rules
 set_mode flow
 read_constraints

@@ -47,7 +47,6 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $filler_masters $results_dir/final.v
 
 # EXTRACTED TIMING
-set extraction_rules $platform_dir/rcx_patterns.rules
 extract_for_timing $extraction_rules
 write_spef $results_dir/final.spef
 

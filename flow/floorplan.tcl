@@ -26,6 +26,48 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SLOT
+# A speed grade drops into the slot of release 1.0, whose floorplan DEF FLOW_SLOT names: its macros and pins are
+# placed exactly as they stand there. The DEF is read as text, since its cells and nets are another netlist's.
+set slot_def [expr {[info exists ::env(FLOW_SLOT)] ? $::env(FLOW_SLOT) : ""}]
+if {$slot_def ne ""} {
+  set channel [open $slot_def]
+  set def_text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS ([0-9]+) ;} $def_text -> def_units] || $def_units != $dbu} {
+    error "floorplan: $slot_def is not in $dbu units a micron"
+  }
+  set def_orientations {N R0 FN MY S R180 FS MX}
+  set macros 0
+  foreach {-> name master x y orientation} [regexp -all -inline -line \
+      {^ *- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?[0-9]+) (-?[0-9]+) \) (\S+) ;} $def_text] {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ne $master} { error "floorplan: $name is a $master in $slot_def" }
+    $inst setOrient [dict get $def_orientations $orientation]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr macros
+  }
+  set pins 0
+  set tech [[ord::get_db] getTech]
+  foreach {-> name layer x0 y0 x1 y1 status x y} [regexp -all -inline \
+      {\n *- (\S+) \+ NET \S+[^\n]*\n *\+ PORT\n *\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\n *\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} \
+      $def_text] {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "floorplan: the netlist has no port $name of $slot_def" }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr pins
+  }
+  set signal_ports [llength [lmap term [$block getBTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]]
+  if {$macros != 16 || $pins != $signal_ports} {
+    error "floorplan: $slot_def gave $macros macros and $pins pins, for 16 macros and $signal_ports ports"
+  }
+  puts "floorplan: $macros macros and $pins pins placed as in $slot_def"
+}
+
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
@@ -144,6 +186,13 @@ set x [expr {$front_middle - $row_width / 2}]
 set y [expr {$core_uy - $stride_height}]
 set channels {}
 foreach {west east} $stride_insts {
+  if {$slot_def ne ""} {
+    set west_x [expr {[[[$block findInst $west] getBBox] xMax] / double($dbu)}]
+    set east_x [expr {[[[$block findInst $east] getBBox] xMin] / double($dbu)}]
+    lappend channels [list $west_x $east_x]
+    set y [expr {[[[$block findInst $west] getBBox] yMin] / double($dbu)}]
+    continue
+  }
   place_in_core $west $x $y MY
   lappend channels [list [expr {$x + $stride_width}] [expr {$x + $stride_width + $stride_channel}]]
   set x [expr {$x + $stride_width + $stride_channel}]
@@ -180,7 +229,7 @@ foreach {west east} $stride_insts channel $channels replica {0 1 2 3} {
 # The two macros of a bank stand on the south edge at a quarter and three quarters of the bank's column, facing its
 # middle for now, with rows wide enough for taps on both sides. The macros at the core's ends stand flush with it.
 set payload_width [expr {[[[ord::get_db] findMaster $payload_macro] getWidth] / double($dbu)}]
-for {set bank 0} {$bank < 4} {incr bank} {
+for {set bank 0} {$bank < 4 && $slot_def eq ""} {incr bank} {
   lassign [lindex $payload_insts $bank] west east
   lassign [lindex $bank_columns $bank] west_x east_x
   set quarter [expr {($east_x - $west_x) / 4}]
@@ -224,108 +273,111 @@ foreach master $tie_masters {
 }
 
 # PINS
-# Bus bits are grouped by slot or port: bit i of a bus of width w over n slots belongs to slot i / (w / n).
-proc port_base {name} { regsub {\\?\[[0-9]+\\?\]$} $name {} }
-proc port_index {name} { expr {[regexp {\[([0-9]+)\\?\]$} $name -> index] ? $index : 0} }
-proc ports_with_prefix {prefix} {
-  lsort -dictionary [lmap term [$::block getBTerms] {
-    set name [$term getName]
-    if {[string first $prefix $name] != 0} continue
-    set name
-  }]
-}
-proc slot_bits {bus slot {slots 4}} {
-  set bits [lmap name [ports_with_prefix $bus] { if {[port_base $name] ne $bus} continue; set name }]
-  set width [llength $bits]
-  lmap name $bits { if {[port_index $name] / ($width / $slots) != $slot} continue; set name }
-}
-set core_width [expr {$core_ux - $core_lx}]
-set middle [expr {($core_lx + $core_ux) / 2}]
-set north_middle [concat [ports_with_prefix wku_] [ports_with_prefix crd_] [ports_with_prefix core_]]
-set middle_span [expr {0.25 * [llength $north_middle]}]
-set_io_pin_constraint -region top:[expr {$middle - $middle_span/2}]-[expr {$middle + $middle_span/2}] -pin_names $north_middle
-
-# Dispatch slot s enters above the channel of stride-table replica s, which its PC addresses.
-for {set slot 0} {$slot < 4} {incr slot} {
-  set slot_pins {}
-  foreach bus [lsort -unique [lmap name [ports_with_prefix dsp_] { port_base $name }]] {
-    lappend slot_pins {*}[slot_bits $bus $slot]
+# Bus bits are grouped by slot or port: bit i of a bus of width w over n slots belongs to slot i / (w / n). A grade
+# keeps the pins and the macros' orientation of its slot, so the placement of both is skipped there.
+if {$slot_def eq ""} {
+  proc port_base {name} { regsub {\\?\[[0-9]+\\?\]$} $name {} }
+  proc port_index {name} { expr {[regexp {\[([0-9]+)\\?\]$} $name -> index] ? $index : 0} }
+  proc ports_with_prefix {prefix} {
+    lsort -dictionary [lmap term [$::block getBTerms] {
+      set name [$term getName]
+      if {[string first $prefix $name] != 0} continue
+      set name
+    }]
   }
-  lassign [lindex $channels $slot] west_x east_x
-  set_io_pin_constraint -region top:$west_x-$east_x -pin_names $slot_pins
-}
-for {set bank 0} {$bank < 4} {incr bank} {
-  set bank_pins {}
-  foreach bus {iss_valid iss_word agu_valid agu_addr agu_word} {
-    lappend bank_pins {*}[slot_bits $bus $bank]
+  proc slot_bits {bus slot {slots 4}} {
+    set bits [lmap name [ports_with_prefix $bus] { if {[port_base $name] ne $bus} continue; set name }]
+    set width [llength $bits]
+    lmap name $bits { if {[port_index $name] / ($width / $slots) != $slot} continue; set name }
   }
-  set west_x [expr {[[[$block findInst [lindex $payload_insts $bank 0]] getBBox] xMin] / double($dbu)}]
-  set east_x [expr {[[[$block findInst [lindex $payload_insts $bank 1]] getBBox] xMax] / double($dbu)}]
-  set_io_pin_constraint -region bottom:$west_x-$east_x -pin_names $bank_pins
-}
-set_io_pin_constraint -region left:* -pin_names [ports_with_prefix ring_]
-set_io_pin_constraint -region right:* -pin_names [concat [ports_with_prefix scan_en] [ports_with_prefix test_mode]]
+  set core_width [expr {$core_ux - $core_lx}]
+  set middle [expr {($core_lx + $core_ux) / 2}]
+  set north_middle [concat [ports_with_prefix wku_] [ports_with_prefix crd_] [ports_with_prefix core_]]
+  set middle_span [expr {0.25 * [llength $north_middle]}]
+  set_io_pin_constraint -region top:[expr {$middle - $middle_span/2}]-[expr {$middle + $middle_span/2}] -pin_names $north_middle
 
-# Scan ports sit on the east edge at the height of the band that their chain runs through.
-set band_height [expr {($core_uy - $core_ly) / $core_chains}]
-for {set chain 0} {$chain < 8} {incr chain} {
-  set band [expr {min($chain, $core_chains - 1)}]
-  set y [expr {$core_ly + ($band + 0.5) * $band_height}]
-  if {$chain == $core_chains} { set y [expr {$core_ly + 0.25 * $band_height}] }
-  place_pin -pin_name scan_in\[$chain\] -layer M4 -location [list $die_width [expr {$y - 0.6}]] -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer M6 -location [list $die_width [expr {$y + 0.6}]] -force_to_die_boundary
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
-
-# PAYLOAD ORIENTATION
-# A trial placement shows on which side of each payload macro its logic lands, since the placer may stack two
-# banks rather than set them side by side. The pins are turned to the side that holds more of the cells on the
-# macro's own nets (those shared with no other macro) beside it, within its height and orientation_reach; a macro
-# at the core's end faces inward. The trial placement is then undone.
-global_placement -density $place_density
-proc near_cells {inst} {
-  set box [$inst getBBox]
-  set reach [expr {round($::orientation_reach * $::dbu)}]
-  set west 0
-  set east 0
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
-    set others [[$term getNet] getITerms]
-    if {[llength [lmap other $others { if {![[[$other getInst] getMaster] isBlock]} continue; set other }]] > 1} continue
-    foreach other $others {
-      set cell [$other getInst]
-      if {[[$cell getMaster] isBlock] || [string match TIE* [[$cell getMaster] getName]]} continue
-      set cell_box [$cell getBBox]
-      set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
-      set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
-      if {$y < [$box yMin] || $y > [$box yMax]} continue
-      if {$x < [$box xMin] && [$box xMin] - $x < $reach} { incr west }
-      if {$x > [$box xMax] && $x - [$box xMax] < $reach} { incr east }
+  # Dispatch slot s enters above the channel of stride-table replica s, which its PC addresses.
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set slot_pins {}
+    foreach bus [lsort -unique [lmap name [ports_with_prefix dsp_] { port_base $name }]] {
+      lappend slot_pins {*}[slot_bits $bus $slot]
     }
+    lassign [lindex $channels $slot] west_x east_x
+    set_io_pin_constraint -region top:$west_x-$east_x -pin_names $slot_pins
   }
-  list $west $east
-}
-foreach names $payload_insts {
-  foreach name $names {
-    set inst [$block findInst $name]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set bank_pins {}
+    foreach bus {iss_valid iss_word agu_valid agu_addr agu_word} {
+      lappend bank_pins {*}[slot_bits $bus $bank]
+    }
+    set west_x [expr {[[[$block findInst [lindex $payload_insts $bank 0]] getBBox] xMin] / double($dbu)}]
+    set east_x [expr {[[[$block findInst [lindex $payload_insts $bank 1]] getBBox] xMax] / double($dbu)}]
+    set_io_pin_constraint -region bottom:$west_x-$east_x -pin_names $bank_pins
+  }
+  set_io_pin_constraint -region left:* -pin_names [ports_with_prefix ring_]
+  set_io_pin_constraint -region right:* -pin_names [concat [ports_with_prefix scan_en] [ports_with_prefix test_mode]]
+
+  # Scan ports sit on the east edge at the height of the band that their chain runs through.
+  set band_height [expr {($core_uy - $core_ly) / $core_chains}]
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set band [expr {min($chain, $core_chains - 1)}]
+    set y [expr {$core_ly + ($band + 0.5) * $band_height}]
+    if {$chain == $core_chains} { set y [expr {$core_ly + 0.25 * $band_height}] }
+    place_pin -pin_name scan_in\[$chain\] -layer M4 -location [list $die_width [expr {$y - 0.6}]] -force_to_die_boundary
+    place_pin -pin_name scan_out\[$chain\] -layer M6 -location [list $die_width [expr {$y + 0.6}]] -force_to_die_boundary
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+  # PAYLOAD ORIENTATION
+  # A trial placement shows on which side of each payload macro its logic lands, since the placer may stack two
+  # banks rather than set them side by side. The pins are turned to the side that holds more of the cells on the
+  # macro's own nets (those shared with no other macro) beside it, within its height and orientation_reach; a macro
+  # at the core's end faces inward. The trial placement is then undone.
+  global_placement -density $place_density
+  proc near_cells {inst} {
     set box [$inst getBBox]
-    lassign [near_cells $inst] west east
-    set orientation [expr {$west > $east ? "R0" : "MY"}]
-    if {[$box xMin] == [$core xMin]} { set orientation MY }
-    if {[$box xMax] == [$core xMax]} { set orientation R0 }
-    puts "floorplan: $name has $west cells west and $east east, faces [expr {$orientation eq "R0" ? "west" : "east"}]"
-    if {$orientation ne [$inst getOrient]} {
-      set x [$box xMin]
-      set y [$box yMin]
-      $inst setPlacementStatus PLACED
-      $inst setOrient $orientation
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
+    set reach [expr {round($::orientation_reach * $::dbu)}]
+    set west 0
+    set east 0
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+      set others [[$term getNet] getITerms]
+      if {[llength [lmap other $others { if {![[[$other getInst] getMaster] isBlock]} continue; set other }]] > 1} continue
+      foreach other $others {
+        set cell [$other getInst]
+        if {[[$cell getMaster] isBlock] || [string match TIE* [[$cell getMaster] getName]]} continue
+        set cell_box [$cell getBBox]
+        set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+        if {$y < [$box yMin] || $y > [$box yMax]} continue
+        if {$x < [$box xMin] && [$box xMin] - $x < $reach} { incr west }
+        if {$x > [$box xMax] && $x - [$box xMax] < $reach} { incr east }
+      }
+    }
+    list $west $east
+  }
+  foreach names $payload_insts {
+    foreach name $names {
+      set inst [$block findInst $name]
+      set box [$inst getBBox]
+      lassign [near_cells $inst] west east
+      set orientation [expr {$west > $east ? "R0" : "MY"}]
+      if {[$box xMin] == [$core xMin]} { set orientation MY }
+      if {[$box xMax] == [$core xMax]} { set orientation R0 }
+      puts "floorplan: $name has $west cells west and $east east, faces [expr {$orientation eq "R0" ? "west" : "east"}]"
+      if {$orientation ne [$inst getOrient]} {
+        set x [$box xMin]
+        set y [$box yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orientation
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+      }
     }
   }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus NONE }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus NONE }
+  }
 }
 
 # Every port must have landed on the edge that its interface names.

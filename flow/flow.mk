@@ -1,7 +1,7 @@
-PNR_DIR := build/pnr
+PNR_DIR := $(BUILD_DIR)/pnr
 PNR_LOGS := $(PNR_DIR)/logs
-PNR_COMMON := flow/settings.tcl tools/tools.mk $(PNR_HOOKS)
-PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR)
+PNR_COMMON = flow/settings.tcl tools/tools.mk $(PNR_HOOKS) $(if $(FLOW_KIT),$(KIT_VIEWS))
+PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR) FLOW_SLOT=$(SLOT_DEF)
 
 PLACED_DEF := $(PNR_DIR)/6_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_place.v
@@ -25,10 +25,12 @@ scan-stitch: $(PNR_DIR)/5_stitch.odb
 place: $(PNR_DIR)/6_place.odb
 	@cat $(PNR_DIR)/reports/place_wns.rpt
 
-$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/lis.v FORCE
-	$(call stamp,$(SYNTH_DIR)/lis.v flow/floorplan.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/1_floorplan.sha: $(SYNTH_DIR)/lis.v $(SLOT_DEF) FORCE
+	$(call stamp,$(SYNTH_DIR)/lis.v $(SLOT_DEF) flow/floorplan.tcl $(PNR_COMMON),$(PNR_VERSION))
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha
 	$(call pnr_stage,1_floorplan,flow/floorplan.tcl)
+$(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
+	test -s $@
 
 $(PNR_DIR)/2_pdn.sha: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON),$(PNR_VERSION))
@@ -77,10 +79,13 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 	  || { grep -E '^(floorplan|Error)' $(PNR_DIR)/checks/floorplan.log; exit 1; }
 	@grep '^floorplan' $(PNR_DIR)/checks/floorplan.log
 
+# On the updated kit no banned cell may stand at all.
+BANNED_RULE := $(if $(FLOW_KIT),none)
+
 check-banned: $(PLACED_NETLIST)
-	tclsh scripts/banned_cells.tcl $(SYNTH_DIR)/lis.v
-	tclsh scripts/banned_cells.tcl $(PLACED_NETLIST)
-	$(if $(wildcard $(FINAL_NETLIST)),tclsh scripts/banned_cells.tcl $(FINAL_NETLIST))
+	tclsh scripts/banned_cells.tcl $(SYNTH_DIR)/lis.v $(BANNED_RULE)
+	tclsh scripts/banned_cells.tcl $(PLACED_NETLIST) $(BANNED_RULE)
+	$(if $(wildcard $(FINAL_NETLIST)),tclsh scripts/banned_cells.tcl $(FINAL_NETLIST) $(BANNED_RULE))
 
 check-slvt: $(PLACED_NETLIST)
 	tclsh scripts/slvt_share.tcl $(SYNTH_DIR)/lis.v
@@ -100,6 +105,9 @@ check-selftest: $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt
 	  > $(SELFTEST_DIR)/nine_input.v
 	@$(call must_fail,banned_cells,tclsh scripts/banned_cells.tcl $(SELFTEST_DIR)/nine_input.v)
 	@$(call must_fail,banned_cells_unreadable,tclsh scripts/banned_cells.tcl $(SELFTEST_DIR)/missing.v)
+	@sed -E '0,/^( *)(AND2x2|NAND2xp5|INVx1|BUFx2)_ASAP7_75t_([A-Z]+) /s//\1AO333x1_ASAP7_75t_\3 /' $(PLACED_NETLIST) \
+	  > $(SELFTEST_DIR)/one_nine_input.v
+	@$(call must_fail,banned_cells_one,tclsh scripts/banned_cells.tcl $(SELFTEST_DIR)/one_nine_input.v none)
 	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)R /\1SL /' $(PLACED_NETLIST) > $(SELFTEST_DIR)/all_slvt.v
 	@$(call must_fail,slvt_share,tclsh scripts/slvt_share.tcl $(SELFTEST_DIR)/all_slvt.v)
 	@FLOW_DEF=$(PLACED_DEF) FLOW_SETTINGS=flow/settings.tcl FLOW_NETLIST=$(SYNTH_DIR)/lis.v \
@@ -196,7 +204,7 @@ doc/images/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
 # HAND-OFF VIEWS
 # LEF, Liberty at each corner, netlist, SPEF and SDC of a routed database. The timing views come from a copy of the
 # constraints without the input drivers, which would otherwise be counted into every arc of the views.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 
 .PHONY: handoff
@@ -220,18 +228,18 @@ define handoff_views
 	@ls $(4)
 endef
 
-handoff: $(HANDOFF_DIR)/frozen/lis.lef
+handoff: $(HANDOFF_DIR)/$(HANDOFF_NAME)/lis.lef
 
-$(HANDOFF_DIR)/frozen/lis.lef: $(PNR_DIR)/final.odb $(FINAL_GDS) flow/handoff.tcl
-	$(call handoff_views,$(PNR_DIR)/final.odb,$(FINAL_NETLIST),$(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_DIR)/frozen)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/frozen/lis.gds
+$(HANDOFF_DIR)/$(HANDOFF_NAME)/lis.lef: $(PNR_DIR)/final.odb $(FINAL_GDS) flow/handoff.tcl
+	$(call handoff_views,$(PNR_DIR)/final.odb,$(FINAL_NETLIST),$(LEVEL_RULES),$(HANDOFF_DIR)/$(HANDOFF_NAME))
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(HANDOFF_NAME)/lis.gds
 
 # DELAYS FOR TIMED SIMULATION
 # The routed layout's delays and timing checks in mode shift, one SDF a corner. Parasitics come from sign-off's
 # extraction where SDF_SPEF_DIR names its folder, and are extracted here otherwise.
-SDF_DIR := build/sdf
+SDF_DIR := $(BUILD_DIR)/sdf
 SDF_DATABASE ?= $(PNR_DIR)/final.odb
-SDF_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+SDF_RULES ?= $(LEVEL_RULES)
 SDF_SPEF_DIR ?=
 SDF_CORNERS := SS FF
 

@@ -21,9 +21,24 @@ set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set buffer_cell BUFx4_ASAP7_75t_R
 
+# KIT
+# Release 1.0 is built on the kit as it stood before its update. A build on the updated kit (FLOW_KIT names the
+# folder of its views) leaves out the banned cells and takes the updated layer RC and extraction rules.
+set set_rc_file $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/rcx_patterns.rules
+set banned_cells {}
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+  set set_rc_file $::env(FLOW_KIT)/setRC.tcl
+  set extraction_rules $::env(FLOW_KIT)/rcx_patterns.rules
+  set channel [open $::env(FLOW_KIT)/dont_use.txt]
+  set banned_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {![llength $banned_cells]} { error "settings.tcl: $::env(FLOW_KIT)/dont_use.txt names no banned cell" }
+}
+
 # Repairs use what synthesis may use (the make variable DONT_USE_CELLS), and add no clock gate.
 if {![info exists ::env(DONT_USE_CELLS)]} { error "settings.tcl: DONT_USE_CELLS is not set" }
-set dont_use_cells [concat $::env(DONT_USE_CELLS) ICG*]
+set dont_use_cells [concat $::env(DONT_USE_CELLS) ICG* $banned_cells]
 
 # Signals and clocks stay on M7 and below, since M8 and M9 carry the supply mesh. M1 holds the cells' pins and
 # rails, so routing starts on M2.
@@ -150,7 +165,7 @@ proc read_constraints {} {
     rename ::flow_unchecked_$command ::$command
   }
   if {$failed} { error "constraints: $message" }
-  source $::platform_dir/setRC.tcl
+  source $::set_rc_file
   set_dont_use $::dont_use_cells
 }
 

@@ -1,14 +1,3 @@
-design = "design.json"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/lis.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lis.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

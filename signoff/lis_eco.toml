@@ -1,4 +1,5 @@
 include = ["signoff/lis.limits.toml", "signoff/lis.common.toml"]
+design = "design.json"
 
 # The frozen design's standard cells, counted by make in the frozen netlist (make eco-signoff). Left at 0, the
 # budget below can't be computed and its goal fails.
@@ -41,3 +42,12 @@ value = "cells_added + cells_removed + cells_resized"
 figure = "eco_changed_share"
 value = "eco_cells_changed / $frozen_cells"
 max = 0.10
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lis.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lis.sdc"]
