@@ -108,10 +108,10 @@ if {$mode ne "shift"} {
   }
   set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-  if {$mode eq "flow"} {
-    # scan_en also reaches the ring registers, which only scan shift makes a timed path, with both clocks at 10 ns.
-    # At the core clock the timer pairs it with the nearest ring edge, 1 ps away at 900 MHz, so its setup is bounded
-    # by the shift period instead. Hold stays timed for the shift paths' repair.
+  if {$mode eq "flow" && $ring_period % $core_period != 0} {
+    # scan_en also reaches the ring registers, a timed path only in scan shift, with both clocks at 10 ns. Where the
+    # ring period is no whole number of core periods, the timer pairs scan_en with the nearest ring edge, 1 ps away
+    # at 900 MHz, so its setup is bounded by the shift period instead. Hold stays timed for the shift paths' repair.
     set_max_delay $ring_period -from [get_ports scan_en] -to [get_clocks ring_clk]
   }
   set_input_delay {*}$core_outside -max $dispatch_in [get_ports test_mode]
