@@ -22,6 +22,7 @@ BUILD_DIR := build
 export LIS_GRADE := 800
 export FLOW_KIT :=
 LEVEL_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+LAYOUT_IMAGE := doc/images/layout.png
 SLOT_DEF :=
 SLOT_LAYOUT :=
 HANDOFF_NAME := frozen
@@ -30,6 +31,7 @@ BUILD_DIR := build/lis_900
 export LIS_GRADE := 900
 export FLOW_KIT := build/kit
 LEVEL_RULES := build/kit/rcx_patterns.rules
+LAYOUT_IMAGE := doc/images/layout_900.png
 SLOT_DEF := build/pnr/1_floorplan.def
 SLOT_LAYOUT := build/pnr/final.def
 HANDOFF_NAME := lis_900
@@ -176,6 +178,15 @@ early: $(PLACED_DEF)
 	@test -n "$(PLACED_DEF)" || { echo "early: the flow names no placed DEF (PLACED_DEF)" >&2; exit 1; }
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF)
 
+# The grade's constraints are judged in CI on its synthesized netlist.
+.PHONY: early-netlist early-900
+
+early-netlist: $(SYNTH_DIR)/lis.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_DIR)/lis.v --out $(BUILD_DIR)/signoff/early
+
+early-900:
+	$(MAKE) --no-print-directory LEVEL=lis_900 early-netlist
+
 # Every step runs even when an earlier one fails, so that one run gives each verdict. The ECO starts from the frozen
 # layout whether or not that layout passed.
 SIGNOFF_STEPS_lis = eq eq-final signoff-level $(OWN_CHECKS) eco-signoff eq-eco eco-checks handoff eco-handoff
@@ -214,7 +225,7 @@ signoff-900:
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
 # signoff/pending lists under its own name is a known miss: its failure is printed and counted apart, and a pass
 # fails the run, since the row must then go.
-CI_STEPS = bench coverage synth place eq early check-floorplan $(FLOW_CI_CHECKS)
+CI_STEPS = bench coverage synth place eq early check-floorplan $(FLOW_CI_CHECKS) early-900
 CI_LISTED = $(shell test -f signoff/pending && awk '$$1 !~ /:/ && NF {print $$1}' signoff/pending)
 
 ci:

@@ -984,6 +984,100 @@ inverting one (AOI333, OAI333), since its seven-input twin exists only in the
 sizes that the flow bars and an inverter follows it. An SLVT adder cell becomes
 its LVT twin, one change.
 
+Speed grade at 900 MHz
+----------------------
+
+The faster bins of the server processor take a 900 MHz grade of the block,
+level ``lis_900``. It is a new build of the release 1.0 RTL on the updated kit
+(its cell list without the banned cells, its layer RC and its extraction
+rules) and drops into the slot of ``lis``: the same die of 323.62 x 81.00 um,
+the same 16 macros at the same places, and every pin at the same place on the
+same layer. Function, pipelines and latencies in cycles are those of release
+1.0, so the testbench and the reference model are the same files. The
+releases ``lis`` and ``lis_eco`` keep building and signing off as released.
+
+=========================== ========================== =========================
+item                        release 1.0 (``lis``)      ``lis_900``
+=========================== ========================== =========================
+``core_clk`` in ``func``    1.25 ns                    1.111 ns
+``ring_clk``, scan shift    10 ns                      10 ns
+uncertainty, OCV            40 ps setup, 8 ps hold, 5% as release 1.0
+kit                         before the update          updated
+SLVT                        at most 25% of instances   at most 25% of instances
+static IR drop              3% a rail                  3% a rail
+macro power for IR          3 and 1.5 mW               3.375 and 1.6875 mW
+dispatch to issue           6 cycles, 4.8 ns           6 cycles, 6.67 ns
+AGU result to issue         3 cycles, 2.4 ns           3 cycles, 3.33 ns
+=========================== ========================== =========================
+
+The macro power for IR analysis scales with the clock, 900/800 of the release
+1.0 figures. The constraints take the grade from ``LIS_GRADE``, so one SDC
+serves both, and the flow takes the kit from ``FLOW_KIT``.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours run at the same grade, so each core-clock budget keeps its share
+of the period. The constraints round each budget up to 0.1 ps.
+
+========= ====== ================= ============= ============================
+ports     dir    share of period   at 1.111 ns   left inside the block
+========= ====== ================= ============= ============================
+``dsp_``  in     arrives at 48%    533.3 ps      537.7 ps to the input flops
+``wku_``  in     arrives at 40%    444.4 ps      666.6 ps to the ready flops
+``agu_``  in     arrives at 35.2%  391.1 ps      679.9 ps to the AGU flops
+``crd_``  out    output delay 56%  622.2 ps      448.8 ps from clock to pin
+``iss_``  out    output delay 56%  622.2 ps      448.8 ps from clock to pin
+ring      in/out 4.5 ns, 5.5 ns    unchanged     unchanged
+========= ====== ================= ============= ============================
+
+The figures left inside take off the 40 ps of setup uncertainty. Other ports
+of the core clock (scan and test) take 533.3 ps in and 622.2 ps out.
+
+Where the 139 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes 139 ps from every register path. Port paths lose less, since
+their budgets shrink with the period: 83.4 ps on ``wku_``, 90.1 ps on ``agu_``,
+72.2 ps on ``dsp_`` and 61.1 ps on the outputs. The table starts from the
+sign-off of the ECO, which is the release 1.0 layout on the updated kit at
+800 MHz (run 047), with the worst path of each class.
+
+=================================== ======== ======= ============ ==============================
+class                               slack at lost    slack at     source of the gain
+                                    800 MHz          900 MHz as
+                                                     it stands
+=================================== ======== ======= ============ ==============================
+bank 0's free count to bank 3       +38.4    139     -100.6       synthesis at 1.111 ns, Vt,
+                                                                  buffering across the die
+front-end clock-gate enables        +42.6    139     -96.4        Vt and sizing on the enable
+                                                                  logic, gate placement
+stride-table read to the dispatch   +43.2    139     -95.8        synthesis at 1.111 ns, Vt
+counters
+wakeup tags to the ready flops      +47.3    83.4    -36.1        tag buffers and the last
+                                                                  gates in SLVT
+dispatch buffer into the banks      +61.2    139     -77.8        synthesis, Vt
+re-steer to training                +72.3    139     -66.7        synthesis, Vt
+AGU results in                      +110.1   90.1    +20.0        none needed
+re-steer and pick                   +131.0   139     -8.0         Vt
+ring and counters                   +145.7   139     +6.7         none needed
+=================================== ======== ======= ============ ==============================
+
+Release 1.0 was synthesized for 1.25 ns with RVT first, and its routed netlist
+is about 86% RVT and 6% SLVT, against a cap of 25%. The gain therefore comes
+first from synthesis at the grade's period and from threshold voltage. At SS a
+NAND2x1 in LVT is 19% faster than in RVT and in SLVT 31% faster (the kit's
+tables at a middle load and slew), so a path whose gates take 500 ps gains
+about 100 ps in LVT and 150 ps in SLVT, with no change to the logic or the
+floorplan. The front end spans 163 um between the bank columns, so wire is a
+small share of its register paths (the stride-table read, the clock-gate
+enables and the dispatch buffer), and placement and sizing only have to hold
+what Vt gives. The two classes that cross the die (bank 0's free count to
+bank 3, about 280 um, and the re-steer and pick) carry 100 to 160 ps of wire,
+which upper-layer buffering keeps from growing. The wakeup tags lose the
+least, and their tag buffers and last gates are the planned place for SLVT
+(see Threshold voltage).
+
 Implementation figures
 ----------------------
 

@@ -45,6 +45,30 @@ foreach scene {slow fast shift_slow shift_fast} {
     [sta::worst_slack -min -scene $scene]]
 }
 
+# PORT BUFFERS
+# Setup repair removes buffers, and at 900 MHz it took the buffer of one input port and joined the port to two
+# gates (agu_addr[37], run 048). Every switching input must reach one buffer or inverter alone, so a buffer goes back
+# wherever repair left an input without one. Ports that the reset bypass or case analysis holds are left alone.
+proc bare_inputs {} {
+  set bare {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+    if {[$term getName] in {scan_en test_mode}} continue
+    set loads [[$term getNet] getITerms]
+    set held 0
+    foreach load $loads {
+      if {[[$load getInst] isDoNotTouch]} { set held 1 }
+    }
+    if {$held} continue
+    if {[llength $loads] == 1} {
+      set master [[[[lindex $loads 0] getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} continue
+    }
+    lappend bare $term
+  }
+  return $bare
+}
+
 # REPAIR
 # A round opens only on a setup slack or a hold slack under its margin, in either mode. Cells that the repair adds or
 # resizes are placed beside their old sites, and only the nets that they touch are routed again. The kit update's
@@ -61,6 +85,13 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   repair_design
+  set port_buffers 0
+  foreach term [bare_inputs] {
+    insert_buffer -buffer_cell $buffer_cell -net [[$term getNet] getName] -buffer_name port_buffer_$port_buffers \
+      -net_name port_buffer_net_$port_buffers
+    incr port_buffers
+  }
+  puts $summary "input ports given their buffer back: $port_buffers"
   detailed_placement
   check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
   global_route -end_incremental

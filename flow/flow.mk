@@ -193,9 +193,9 @@ $(PNR_DIR)/reports/final_taps.rpt: $(PNR_DIR)/final.odb flow/clock_taps.tcl
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_LOGS)/clock_taps.log | tail -n 20; exit 1; }
 
 # LAYOUT PICTURE
-layout-picture: doc/images/layout.png
+layout-picture: $(LAYOUT_IMAGE)
 
-doc/images/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
+$(LAYOUT_IMAGE): $(FINAL_DEF) flow/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_HOOKS=$(PNR_HOOKS) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
 	  timeout 300 openroad -gui -no_splash -no_init -threads 2 flow/layout_picture.tcl > $(PNR_LOGS)/layout_picture.log 2>&1

@@ -27,6 +27,25 @@ if {$::env(FLOW_VIEWS) eq "timing"} {
     write_spef $out_dir/lis.spef
     write_abstract_lef $out_dir/lis.lef
   }
+
+  # CLOCK TO OUTPUT
+  # The earliest and latest arrival at the issue and credit ports after the edge at the core_clk pin, with the
+  # specification's 4 fF load, for the integration notes.
+  set report [open $out_dir/lis_${corner}_outputs.rpt w]
+  foreach bus {iss crd} {
+    foreach check {min max} {
+      set times {}
+      foreach path [find_timing_paths -to [get_ports ${bus}_*] -path_delay $check -group_path_count 5000 \
+          -endpoint_path_count 1] {
+        lappend times [get_property [lindex [get_property $path points] end] arrival]
+      }
+      if {![llength $times]} { error "handoff: no timed path to the ${bus}_ ports" }
+      puts $report [format "%s %s_ ports %d, clock to output %s %.1f ps" $corner $bus [llength $times] \
+        [expr {$check eq "min" ? "earliest" : "latest"}] \
+        [expr {$check eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]]
+    }
+  }
+  close $report
 } else {
   write_sdc $out_dir/lis_$mode.sdc
 }
