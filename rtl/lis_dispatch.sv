@@ -397,8 +397,11 @@ module lis_dispatch (
 
   // CHECKS
   // The checks hold once reset has acted, since state is arbitrary before it.
-  // This flop feeds only the checks, so synthesis drops it.
-  logic checks_armed;
+  // This flop feeds only the checks, so synthesis drops it. It is a bit, which
+  // starts at 0 in simulation from any start state, so only reset arms it. The
+  // checks read its sampled value, since the edge that arms it still samples
+  // the state from before reset.
+  bit checks_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,9 +409,9 @@ module lis_dispatch (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
     ($countones(mid_valid) <= $countones(~buffer_valid)));
 
-  assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
     ($countones(written) == $countones(mid_valid)));
 endmodule

@@ -29,8 +29,11 @@ module lis_reserve #(
 
   // CHECK ENABLE
   // The checks hold once reset has acted, since state is arbitrary before it.
-  // This flop feeds only the checks, so synthesis drops it.
-  logic checks_armed;
+  // This flop feeds only the checks, so synthesis drops it. It is a bit, which
+  // starts at 0 in simulation from any start state, so only reset arms it. The
+  // checks read its sampled value, since the edge that arms it still samples
+  // the state from before reset.
+  bit checks_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,7 +84,7 @@ module lis_reserve #(
     assign dispatch_limit[2*c +: 2] = slack_limit[c] < floor_limit[c] ? slack_limit[c] : floor_limit[c];
 
     // CHECKS
-    assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
       (pending_now[c] >= 6'(others_taken[c])));
   end
 

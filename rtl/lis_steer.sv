@@ -102,8 +102,11 @@ module lis_steer #(
 
   // CHECKS
   // The checks hold once reset has acted, since state is arbitrary before it.
-  // This flop feeds only the checks, so synthesis drops it.
-  logic checks_armed;
+  // This flop feeds only the checks, so synthesis drops it. It is a bit, which
+  // starts at 0 in simulation from any start state, so only reset arms it. The
+  // checks read its sampled value, since the edge that arms it still samples
+  // the state from before reset.
+  bit checks_armed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,12 +115,12 @@ module lis_steer #(
   end
 
   // Re-steers never wait, so the reserve must leave an entry for each of them.
-  assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
     (32'(resteer_one) + 32'(resteer_two) <= $countones(free_entries)));
 
-  assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
     (32'(insert_valid[0]) + 32'(insert_valid[1]) <= $countones(free_entries)));
 
-  assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst || !$sampled(checks_armed))
     (!(resteer_two && take_one) && !(resteer_one && take_two)));
 endmodule
