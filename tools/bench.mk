@@ -54,6 +54,42 @@ bench-random: $(BENCH_DIR)/sim.f
 	done; \
 	exit $$status
 
+# RANDOM-START SEARCH
+# Each test from each start, BENCH_SEARCH_JOBS runs at a time on one thread each. The reset synchronizer starts
+# as random as the rest, so the first core edges come before reset has acted, and a check that fires there was
+# armed by the start state. The start state depends on the start alone, so a few short tests over many starts find
+# more than long tests over few.
+BENCH_SEARCH_DIR := $(BENCH_DIR)/search
+BENCH_SEARCH_STARTS ?= $(shell seq 1 40)
+BENCH_SEARCH_TESTS ?= latency workload
+BENCH_SEARCH_JOBS ?= 4
+BENCH_SEARCH_RESULTS = $(foreach start,$(BENCH_SEARCH_STARTS),\
+  $(foreach test,$(BENCH_SEARCH_TESTS),$(BENCH_SEARCH_DIR)/$(test).$(start).result))
+
+.PHONY: bench-random-search
+
+bench-random-search: $(BENCH_DIR)/sim.f
+	@rm -rf $(BENCH_SEARCH_DIR)
+	@$(MAKE) --no-print-directory -j $(BENCH_SEARCH_JOBS) $(BENCH_SEARCH_RESULTS)
+	@cat $(BENCH_SEARCH_RESULTS) | grep -v '^pass' || true
+	@runs=$$(cat $(BENCH_SEARCH_RESULTS) | wc -l); failed=$$(cat $(BENCH_SEARCH_RESULTS) | grep -c -v '^pass' || true); \
+	echo "random-start search: $$((runs - failed)) of $$runs runs pass, tests $(BENCH_SEARCH_TESTS)," \
+	  "starts $(firstword $(BENCH_SEARCH_STARTS)) to $(lastword $(BENCH_SEARCH_STARTS))"; \
+	test $$failed -eq 0
+
+# One run, named TEST.START. It writes its verdict and never fails, so that every run is made.
+$(BENCH_SEARCH_DIR)/%.result:
+	@mkdir -p $(@D)
+	@test=$(basename $*); start=$(subst .,,$(suffix $*)); log=$(@D)/$*.log; rc=0; \
+	$(SIM) sim -f $(BENCH_DIR)/sim.f --top lis_tb --seed $(BENCH_SEED) --threads 1 \
+	  --two-state=random:$$start --two-state-module lis +test=$$test +period_ns=$(BENCH_CORE_PERIOD) > $$log 2>&1 || rc=$$?; \
+	if [ $$rc -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "pass  +test=$$test from random start $$start" > $@; \
+	else \
+	  first=$$(grep -m 1 -A 1 '^ERROR' $$log | tr -s ' \n' ' ' || true); \
+	  echo "FAIL  +test=$$test from random start $$start (exit $$rc, see $$log): $${first:-no error line}" > $@; \
+	fi
+
 # SCAN SHIFT AND FOUR-STATE RESET
 # Both run the netlists as the flow left them and fail where one is missing: make place (or make synth) builds them.
 SCAN_DIR := $(BUILD_DIR)/scan
