@@ -217,8 +217,7 @@ Kit update and ECO
 ------------------
 
 The kit update arrives after sign-off and is taken by an ECO on the frozen
-database, to be signed off on the updated kit with the same limits. On the
-rebuilt database its sign-off has not run yet.
+database, signed off on the updated kit with the same limits (run 047).
 
 - The outline, the macros and every pin are unchanged, so the LEF stays as it
   was and the chip's floorplan and routing to the block need no change.
@@ -226,3 +225,42 @@ rebuilt database its sign-off has not run yet.
   are added, removed or resized.
 - The GDS, netlist, SPEF and Liberty views change and replace the earlier ones.
   The port budgets and the clock and reset rules above stay as they are.
+
+Speed grade lis_900
+-------------------
+
+``lis_900`` is the 900 MHz grade of the same block, built from the same RTL
+on the updated kit. It takes the slot of ``lis``: the die, the macros, every
+pin and its layer are those of release 1.0, so the LEF's outline and pins are
+unchanged and the chip's floorplan and routing to the block stay as they are.
+The reset, power and neighbour rules above hold as written, and the function
+and every latency in cycles are unchanged.
+
+- ``core_clk`` runs at 1.111 ns in ``func``. ``ring_clk`` and scan shift stay
+  at 10 ns.
+- The port budgets keep their share of the period, since the neighbours run
+  at the same grade: ``dsp_`` arrives by 533.3 ps, ``wku_`` by 444.4 ps,
+  ``agu_`` by 391.1 ps, and ``crd_`` and ``iss_`` are valid at 488.8 ps, which
+  leaves the receiver 622.2 ps. The ring keeps 4.5 ns each way.
+- The block's static IR drop is held within 3% with the macros' power scaled
+  to 900 MHz (3.375 and 1.6875 mW).
+- ``make LEVEL=lis_900 handoff`` writes the grade's views under
+  ``build/lis_900/handoff/lis_900``, the same files as above: ``lis.gds``,
+  ``lis.lef``, ``lis_SS.lib``, ``lis_TT.lib`` and ``lis_FF.lib`` (mode
+  ``func``, one session a corner), ``lis.v``, ``lis.spef`` (the updated
+  extraction rules) and ``lis_func.sdc`` and ``lis_shift.sdc``.
+
+The clock to output of the issue and credit ports, from the edge at the
+``core_clk`` pin to the port with a 4 fF load, in mode ``func``
+(``lis_CORNER_outputs.rpt`` of the views, run 048):
+
+====== ===================== =====================
+corner ``iss_`` (344 pins)   ``crd_`` (3 pins)
+====== ===================== =====================
+SS     475.0 to 732.7 ps     539.2 to 666.4 ps
+TT     327.3 to 494.2 ps     378.5 to 459.7 ps
+FF     244.4 to 358.7 ps     287.4 to 344.4 ps
+====== ===================== =====================
+
+These include the block's clock insertion delay, 404 ps at SS on average
+(the flow's figure, run 048), against 346 ps in release 1.0.

@@ -192,6 +192,31 @@ $(PNR_DIR)/reports/final_taps.rpt: $(PNR_DIR)/final.odb flow/clock_taps.tcl
 	  $(call pnr_command,flow/clock_taps.tcl,$(PNR_LOGS)/clock_taps.log) > /dev/null \
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_LOGS)/clock_taps.log | tail -n 20; exit 1; }
 
+# PATH CLASSES
+# The worst setup path into each end after placement, after global routing of the clock tree's database and on the
+# routed layout, read by path class (make path-classes).
+PATH_TABLE_DIR := $(PNR_DIR)/tables
+PATH_TABLES := $(PATH_TABLE_DIR)/place.tsv $(PATH_TABLE_DIR)/global.tsv $(PATH_TABLE_DIR)/final.tsv
+
+.PHONY: path-classes
+path-classes: $(PATH_TABLES)
+	@for table in $^; do python3 scripts/path_classes.py $$table; done
+
+# $(call path_table,DATABASE,PARASITICS)
+define path_table
+	@mkdir -p $(PATH_TABLE_DIR)
+	@FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR) FLOW_DATABASE=$(1) FLOW_PARASITICS=$(2) FLOW_TABLE=$@ \
+	  $(call pnr_command,flow/path_table.tcl,$(PATH_TABLE_DIR)/$(2).log) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR)' $(PATH_TABLE_DIR)/$(2).log | tail -n 20; exit 1; }
+endef
+
+$(PATH_TABLE_DIR)/place.tsv: $(PNR_DIR)/6_place.odb flow/path_table.tcl
+	$(call path_table,$<,placement)
+$(PATH_TABLE_DIR)/global.tsv: $(PNR_DIR)/7_cts.odb flow/path_table.tcl
+	$(call path_table,$<,global)
+$(PATH_TABLE_DIR)/final.tsv: $(PNR_DIR)/final.odb flow/path_table.tcl
+	$(call path_table,$<,extracted)
+
 # LAYOUT PICTURE
 layout-picture: $(LAYOUT_IMAGE)
 
