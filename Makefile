@@ -225,7 +225,7 @@ signoff-900:
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
 # signoff/pending lists under its own name is a known miss: its failure is printed and counted apart, and a pass
 # fails the run, since the row must then go.
-CI_STEPS = bench coverage synth place eq early check-floorplan $(FLOW_CI_CHECKS) early-900
+CI_STEPS = bench coverage bench-random-search synth place eq early check-floorplan $(FLOW_CI_CHECKS) early-900
 CI_LISTED = $(shell test -f signoff/pending && awk '$$1 !~ /:/ && NF {print $$1}' signoff/pending)
 
 ci:

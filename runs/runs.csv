@@ -64,3 +64,10 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 047b,release-record-make-signoff-565787e-refused,gds,,,,,,,
 047,release-make-signoff-565787e,sign-off,59,0,14,0,0,12573,87831
 047e,release-make-signoff-565787e-eco,sign-off,38,0,15,0,0,,87834
+048a,lis_900-synthesis,synthesis,0,,,,,9608,65448
+048b,lis_900-placement,placement,70,0,,,,14745,80394
+048c,lis_900-clock-tree,clock tree,16,0,15,,,15375,
+048d,lis_900-global-route,global route,-90,,-5,0,,,
+048e,lis_900-routed,eco,12,0,15,0,0,15793,91166
+048f,lis_900-partial-signoff-port-buffer-missing,sign-off,20,0,,0,0,,91166
+048,lis_900-record,sign-off,19,0,13,0,0,12615,91166

@@ -16,6 +16,23 @@ lis,setup_slack_ns,0.059169
 lis,synth_cells,65602
 lis,timed_endpoints,60161
 lis,wire_length_um,1.06024e+06
+lis_900,bench_cycles,3685
+lis_900,bench_dispatch_issue_cycles,6
+lis_900,bench_loads_per_cycle,4
+lis_900,bench_replay_issue_cycles,3
+lis_900,cell_area_um2,12615
+lis_900,core_area_um2,25344.1
+lis_900,die_area_um2,26213.4
+lis_900,excepted_endpoints,314
+lis_900,exceptions,10
+lis_900,hold_slack_ns,0.013007
+lis_900,max_delays_ns,11.111
+lis_900,period_ns,1.111
+lis_900,power_mw,88.9056
+lis_900,setup_slack_ns,0.019326
+lis_900,synth_cells,65448
+lis_900,timed_endpoints,60161
+lis_900,wire_length_um,1.07634e+06
 lis_eco,bench_cycles,3542
 lis_eco,bench_dispatch_issue_cycles,6
 lis_eco,bench_loads_per_cycle,4
