@@ -9,3 +9,4 @@ Load issue scheduler
    integration
    design_review
    release
+   release-1.1

@@ -6,7 +6,9 @@ signoff`` of commit 565787e with the release bars (run 047) gave SIGNOFF PASS
 for the frozen block ``lis`` and for its kit-update ECO ``lis_eco``, and the
 project's own checks passed in the same run. The frozen design is built on
 the kit's cell list as it stood before the update, and the ECO takes the
-update on that database.
+update on that database. A clean ``make signoff`` of commit RELEASE10_COMMIT,
+after release 1.1's changes, rebuilt both layouts byte for byte and signed
+them off again with the same figures (run 050).
 
 Views
 -----
@@ -52,8 +54,10 @@ Known weaknesses
   and the ECO netlist, but capture cycles are not simulated and no ATPG has
   been run.
 - Two mutants survive that no stimulus under the interface reaches (run 046).
-- The RTL's assertions can fire at time 0 from a random start state, since
-  their guard flop is only checked for unknown bits.
+- The RTL's assertions could fire at time 0 from a random start state, since
+  their guard flop was only checked for unknown bits. The guard was mended in
+  the checks' code after the release, with the synthesized netlist unchanged
+  (run 049).
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates, and the IR drop is conservative by their
   clock-pin energy.

@@ -1078,6 +1078,18 @@ which upper-layer buffering keeps from growing. The wakeup tags lose the
 least, and their tag buffers and last gates are the planned place for SLVT
 (see Threshold voltage).
 
+Grade result
+~~~~~~~~~~~~
+
+Synthesis at 1.111 ns on the updated kit gave 65,448 cells with no banned
+cell. The layout flow, unchanged but for the grade's period, kit and slot,
+closed every class on the first layout (run 048). Sign-off read +19.3 ps of
+setup at SS, on the wakeup tags, and every other class 28 to 95 ps. The routed
+netlist is 11.2% SLVT and 13.8% LVT, so about half of the cap is still free.
+The port registers' spread about their mean clock arrival is the tightest
+item, 55.52 ps against 5% of the period (55.55 ps), since the grade's tree is
+58 ps longer at SS than release 1.0's.
+
 Implementation figures
 ----------------------
 
@@ -1102,6 +1114,12 @@ scan chains        7 of 1,615 to     placement ``place-depth24``
 routed cells       87,831            clean sign-off (run 044)
 setup, hold        +59.2 ps SS,      clean sign-off (run 044)
                    +13.9 ps FF
+``lis_900`` cells  65,448            synthesis at 1.111 ns, updated kit
+                                     (run 048)
+``lis_900`` routed 91,166, 11.2%     grade's sign-off (run 048)
+cells, SLVT        SLVT
+``lis_900`` setup, +19.3 ps SS,      grade's sign-off (run 048)
+hold               +13.0 ps FF
 ================== ================= ==========================================
 
 RTL freeze
