@@ -252,7 +252,7 @@ and every latency in cycles are unchanged.
 
 The clock to output of the issue and credit ports, from the edge at the
 ``core_clk`` pin to the port with a 4 fF load, in mode ``func``
-(``lis_CORNER_outputs.rpt`` of the views, run 048):
+(``lis_CORNER_outputs.rpt`` of the views, runs 048 and 051):
 
 ====== ===================== =====================
 corner ``iss_`` (344 pins)   ``crd_`` (3 pins)

@@ -5,7 +5,7 @@ Release 1.1 adds ``lis_900``, the 900 MHz grade of the load issue scheduler.
 It is the release 1.0 RTL built on the updated kit, and it takes the slot of
 ``lis``: the same die, the same 16 macros at the same places and every pin at
 the same place on the same layer. The clean ``make signoff-900`` of commit
-RELEASE11_COMMIT with the release bars (run 051) gave SIGNOFF PASS for
+f55f8a2 with the release bars (run 051) gave SIGNOFF PASS for
 ``lis_900``, and the grade's own checks passed in the same run. Release 1.0
 (``lis`` and ``lis_eco``) still builds and signs off as released (run 050).
 

@@ -6,7 +6,7 @@ signoff`` of commit 565787e with the release bars (run 047) gave SIGNOFF PASS
 for the frozen block ``lis`` and for its kit-update ECO ``lis_eco``, and the
 project's own checks passed in the same run. The frozen design is built on
 the kit's cell list as it stood before the update, and the ECO takes the
-update on that database. A clean ``make signoff`` of commit RELEASE10_COMMIT,
+update on that database. A clean ``make signoff`` of commit cea35da,
 after release 1.1's changes, rebuilt both layouts byte for byte and signed
 them off again with the same figures (run 050).
 
