@@ -18,7 +18,9 @@ every step passed but one. The ECO's sign-off was killed by the kernel's
 out-of-memory handler after 436 s, at its crossings check, because the grade's
 own clean sign-off (run 051) had been started beside it and the two together
 took more than the machine's 47 GB. ``eco-signoff`` was then run again alone
-on the same build, RERUN_TEXT
+on the same build, with the same flags (``make eco-signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``), after run 051 had ended. It
+passed in 38.5 minutes, with the record check.
 
 ======================= ========= ======== ============================================
 step                    verdict   time     note
@@ -33,7 +35,8 @@ step                    verdict   time     note
 ``scan-shift``          passed    2 s      96 bits through each of the eight chains
 ``reset-x``             passed    6 s      RTL and both netlists, three release orders
 ``scan-shift-timed``    passed    45 s     routed netlist, SS and FF, no check fired
-``eco-signoff``         killed    436 s    out of memory beside run 051; see below
+``eco-signoff``         killed    436 s    out of memory beside run 051; repeated
+                                           alone: passed, SIGNOFF PASS lis_eco
 ``eq-eco``              passed    25 s     ECO netlist, EQUIVALENT
 ``eco-checks``          passed    56 s     ECO netlist: scan shift with and without
                                            delays, four-state reset, 6.3% SLVT
@@ -56,4 +59,16 @@ The sign-off lines of ``lis``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS lis: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-ECO_LINES
+and of ``lis_eco`` in the repeated step::
+
+    PASS  frozen       7 of 7 items passed, 260 s
+    PASS  slack        36 of 36 items passed, 488 s
+    PASS  clocks       16 of 16 items passed, 2290 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lis_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 047's too: setup +38.4 ps at SS, hold +14.5 ps at FF,
+38 changes (0.04%). Two sign-off runs of this size must not run side by side
+on this machine; each peaked near 12 GB in one process, with the timer
+sessions on top.
