@@ -26,8 +26,9 @@ Two faults came up on the way.
   10 ns, so the layout's mode now bounds it by the shift period wherever the
   ring period is no whole number of core periods. Release 1.0's flow is
   untouched, since 10,000 is 8 x 1,250. A first version that always applied
-  the bound changed release 1.0's timing-driven placement, and was taken back
-  before it landed.
+  the bound changed release 1.0's timing-driven placement (a rebuild of
+  release 1.0 read +95.0 ps at placement against run 047's +57.2 ps, row
+  048g of the run table), and was taken back.
 - Setup repair at placement removed the buffer of ``agu_addr[37]`` and joined
   the port to an inverter and an AND gate, and sign-off's ``electrical``
   failed on ``port_buffers``. The repair stage after routing now puts a buffer

@@ -74,3 +74,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 050,release-1.0-make-signoff-cea35da,sign-off,59,0,14,0,0,12573,87831
 051,make-signoff-900-f55f8a2,sign-off,19,0,13,0,0,12615,91166
 050e,release-1.0-make-signoff-cea35da-eco-repeated,sign-off,38,0,15,0,0,,87834
+048g,lis-rebuild-scan-en-bound-always-taken-back,placement,95,0,,,,,
+050k,release-1.0-make-signoff-cea35da-eco-out-of-memory,sign-off,,,,,,,
