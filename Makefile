@@ -5,7 +5,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
 SDC := constraints/lis.sdc
 SIGNOFF := signoff
 export FLOW_HOME ?= /opt/orfs/flow
@@ -35,9 +35,33 @@ LAYOUT_IMAGE := doc/images/layout_900.png
 SLOT_DEF := build/pnr/1_floorplan.def
 SLOT_LAYOUT := build/pnr/final.def
 HANDOFF_NAME := lis_900
+else ifeq ($(LEVEL),lis_900_spares)
+# Release 1.2's base: the grade again, with spare cells placed after the first global placement.
+BUILD_DIR := build/lis_900_spares
+export LIS_GRADE := 900
+export FLOW_KIT := build/kit
+LEVEL_RULES := build/kit/rcx_patterns.rules
+LAYOUT_IMAGE := doc/images/layout_900_spares.png
+SLOT_DEF := build/pnr/1_floorplan.def
+SLOT_LAYOUT := build/pnr/final.def
+HANDOFF_NAME := lis_900_spares
+SPARE_CELLS := yes
+else ifeq ($(LEVEL),lis_900_eco)
+# Release 1.2's functional change on metal alone: the patched RTL, synthesized, mapped onto the base's spare cells.
+BUILD_DIR := build/lis_900_eco
+export LIS_GRADE := 900
+export FLOW_KIT := build/kit
+LEVEL_RULES := build/kit/rcx_patterns.rules
+LAYOUT_IMAGE := doc/images/layout_900_eco.png
+SLOT_DEF :=
+SLOT_LAYOUT := build/lis_900_spares/pnr/final.def
+HANDOFF_NAME := lis_900_eco
+DESIGN_JSON := designs/lis_900_eco.json
 else
-$(error LEVEL is lis or lis_900, not $(LEVEL))
+$(error LEVEL is lis, lis_900, lis_900_spares or lis_900_eco, not $(LEVEL))
 endif
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # A run after a change that moves the main figures renews their record: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS ?= 4
