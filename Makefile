@@ -46,6 +46,7 @@ SLOT_DEF := build/pnr/1_floorplan.def
 SLOT_LAYOUT := build/pnr/final.def
 HANDOFF_NAME := lis_900_spares
 SPARE_CELLS := yes
+LEVEL_SETTINGS := flow/levels/lis_900_spares.tcl
 else ifeq ($(LEVEL),lis_900_eco)
 # Release 1.2's functional change on metal alone: the patched RTL, synthesized, mapped onto the base's spare cells.
 BUILD_DIR := build/lis_900_eco
@@ -61,6 +62,7 @@ else
 $(error LEVEL is lis, lis_900, lis_900_spares or lis_900_eco, not $(LEVEL))
 endif
 DESIGN_JSON ?= design.json
+LEVEL_SETTINGS ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # A run after a change that moves the main figures renews their record: make signoff SIGNOFF_FLAGS=--record
@@ -96,6 +98,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 -include model/murphi/model.mk
 -include tools/bench.mk
 -include eco/eco.mk
+-include eco/base_off.mk
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(if $(FLOW_KIT),$(KIT_VIEWS))

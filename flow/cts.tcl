@@ -48,6 +48,7 @@ set column_edges [list [expr {[$core xMin] / double($dbu)}] $west_boundary $fron
 if {$column_edges ne [lsort -real $column_edges]} { error "columns out of order: $column_edges" }
 set columns {bank0 bank1 front_west front_east bank2 bank3}
 puts "cts: column edges [lmap x $column_edges { format %.2f $x }]"
+set last_column [expr {[llength $columns] - 1}]
 
 # CLOCK GATES
 # Each gate moves to the middle of the registers that it drives, so that it joins their column and its own branch
@@ -70,6 +71,58 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
 }
 
+# GATE COPIES
+# A gate whose registers lie in several columns gets a copy in each, placed at the middle of that column's
+# registers, so that no gated branch crosses columns. One gate for the re-steer registers of bank 2 spanned 110 um,
+# and its branch arrived 54 ps after the registers' mean on the routed grade, at the port registers' limit (run 052).
+if {$split_clock_gates} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set column_loads [dict create]
+    foreach term [$gated_net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set box [[$term getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set column 0
+      while {$column < $last_column && $x >= [lindex $column_edges $column+1]} { incr column }
+      dict lappend column_loads $column $term
+    }
+    if {[dict size $column_loads] < 2} continue
+    set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [concat {*}[lmap {column loads} $column_loads { list $column [llength $loads] }]]] 0]
+    dict for {column loads} $column_loads {
+      if {$column == $kept} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_[lindex $columns $column]"]
+        set net [odb::dbNet_create $block "[$gated_net getName]_[lindex $columns $column]"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        [$gate findITerm GCLK] connect $net
+        foreach term $loads {
+          $term disconnect
+          $term connect $net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach term $loads {
+        set box [[$term getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      $gate setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $gate setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $copies clock gate copies"
+  global_connect
+  detailed_placement
+}
+
 # TAPS
 # A tap on the core's middle row at the centre of each column drives every sink of the clock port's net that lies
 # in that column. The taps are kept untouched, so that the tree builder buffers the trunk from the port to them
@@ -80,7 +133,6 @@ set tap_master [[ord::get_db] findMaster $tap_cell]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set middle_row [expr {[$core yMin] + ([$core dy] / 2 / $row_height) * $row_height}]
 set clock_net [[$block findBTerm core_clk] getNet]
-set last_column [expr {[llength $columns] - 1}]
 set column_sinks {}
 foreach term [$clock_net getITerms] {
   set box [[$term getInst] getBBox]
@@ -146,6 +198,73 @@ foreach pair $macro_clock_pins {
   $term connect $net
 }
 report_cts -out_file $reports_dir/cts_tree.rpt
+
+# SPARE FLOPS
+# A spare flop takes no clock from a leaf that clocks port registers, since a flop that an ECO takes later would
+# load that leaf and move their arrival. It moves to the nearest leaf of ungated registers that clocks none.
+proc leaf_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  return ""
+}
+proc ungated {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set cell [leaf_driver $net]
+    if {$cell eq "" || [string match ICG* [[$cell getMaster] getName]]} { return 0 }
+    if {[string match clock_tap_* [$cell getName]]} { return 1 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+set port_registers [port_registers]
+set spare_flops [lmap inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set free_leaves {}
+set clock_leaves [dict create]
+foreach inst $spare_flops { dict set clock_leaves [[$inst findITerm CLK] getNet] 1 }
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $clock_leaves $net]} continue
+  dict set clock_leaves $net 1
+}
+foreach net [dict keys $clock_leaves] {
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || ![ungated $net]} continue
+  set clean 1
+  foreach term [$net getITerms] {
+    if {[dict exists $port_registers [[$term getInst] getName]]} { set clean 0 }
+  }
+  if {$clean} { lappend free_leaves [list $net {*}[$driver getLocation]] }
+}
+set moved 0
+foreach inst $spare_flops {
+  set term [$inst findITerm CLK]
+  set shared 0
+  foreach other [[$term getNet] getITerms] {
+    if {[dict exists $port_registers [[$other getInst] getName]]} { set shared 1 }
+  }
+  if {!$shared} continue
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $free_leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "cts: no leaf without port registers for [$inst getName]" }
+  $term disconnect
+  $term connect $best
+  incr moved
+}
+puts "cts: [llength $spare_flops] spare flops, $moved moved off leaves of port registers"
 
 # PORT BUDGETS
 # The budgets count from the registers' mean clock arrival, which exists only now.
@@ -219,6 +338,14 @@ dict for {corner pins} [::clock_arrival::sinks core_clk] {
     dict lappend latencies $tap $time
     dict lappend latencies all $time
   }
+  set mean [::clock_arrival::mean $pins]
+  set port_deviation 0.0
+  dict for {pin time} $pins {
+    if {![dict exists $port_registers [[$block findInst [get_full_name [$pin instance]]] getName]]} continue
+    set port_deviation [expr {max($port_deviation, abs($time - $mean))}]
+  }
+  puts $taps_report [format "%-5s port registers within %.1f ps of the mean arrival of all registers" $corner \
+    $port_deviation]
   foreach tap [concat [lmap name $columns { string cat clock_tap_ $name }] none all] {
     if {![dict exists $latencies $tap]} continue
     set times [dict get $latencies $tap]

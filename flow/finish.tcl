@@ -75,11 +75,23 @@ report_clock_skew > $reports_dir/final_clocks.rpt
 foreach corner {slow typical fast} {
   report_clock_latency -corner $corner >> $reports_dir/final_clocks.rpt
 }
+set block [ord::get_db_block]
+set port_registers [port_registers]
 dict for {corner pins} [::clock_arrival::sinks core_clk] {
   set times [dict values $pins]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $summary [format "%-7s core_clk registers %d, latency mean %.1f ps, from %.1f to %.1f ps" $corner \
     [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set port_deviation 0.0
+  set port_farthest ""
+  dict for {pin time} $pins {
+    if {![dict exists $port_registers [[$block findInst [get_full_name [$pin instance]]] getName]]} continue
+    if {abs($time - $mean) > $port_deviation} {
+      set port_deviation [expr {abs($time - $mean)}]
+      set port_farthest [get_full_name [$pin instance]]
+    }
+  }
+  puts $summary [format "%-7s port registers within %.1f ps of that mean (%s)" $corner $port_deviation $port_farthest]
 }
 foreach corner {slow typical fast} {
   set worst 0.0

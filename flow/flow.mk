@@ -1,7 +1,8 @@
 PNR_DIR := $(BUILD_DIR)/pnr
 PNR_LOGS := $(PNR_DIR)/logs
-PNR_COMMON = flow/settings.tcl tools/tools.mk $(PNR_HOOKS) $(if $(FLOW_KIT),$(KIT_VIEWS))
-PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR) FLOW_SLOT=$(SLOT_DEF)
+PNR_COMMON = flow/settings.tcl $(LEVEL_SETTINGS) tools/tools.mk $(PNR_HOOKS) $(if $(FLOW_KIT),$(KIT_VIEWS))
+PNR_ENV = FLOW_NETLIST=$(SYNTH_DIR)/lis.v FLOW_SDC=$(SDC) FLOW_RESULTS=$(PNR_DIR) FLOW_SLOT=$(SLOT_DEF) \
+  FLOW_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 PLACED_DEF := $(PNR_DIR)/6_place.def
 PLACED_NETLIST := $(PNR_DIR)/6_place.v
@@ -47,10 +48,23 @@ $(PNR_DIR)/4_global.sha: $(PNR_DIR)/3_scan.odb FORCE
 $(PNR_DIR)/4_global.odb: $(PNR_DIR)/4_global.sha
 	$(call pnr_stage,4_global_place,flow/place.tcl,FLOW_PLACE_STEP=global)
 
-$(PNR_DIR)/5_stitch.sha: $(PNR_DIR)/4_global.odb FORCE
-	$(call stamp,$(PNR_DIR)/4_global.odb flow/scan_stitch.tcl $(PNR_COMMON),$(PNR_VERSION))
+# SPARE CELLS
+# Where the level has spare cells, they are placed and fixed after the first placement, ahead of the chains.
+STITCH_START := $(if $(SPARE_CELLS),4_spares.odb,4_global.odb)
+
+.PHONY: spares
+spares: $(PNR_DIR)/4_spares.odb
+
+$(PNR_DIR)/4_spares.sha: $(PNR_DIR)/4_global.odb FORCE
+	$(call stamp,$(PNR_DIR)/4_global.odb flow/spares.tcl $(PNR_COMMON),$(PNR_VERSION))
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_spares.sha
+	@test -n "$(SPARE_CELLS)" || { echo "spares: level $(LEVEL) has no spare cells" >&2; exit 1; }
+	$(call pnr_stage,4_spares,flow/spares.tcl)
+
+$(PNR_DIR)/5_stitch.sha: $(PNR_DIR)/$(STITCH_START) FORCE
+	$(call stamp,$(PNR_DIR)/$(STITCH_START) flow/scan_stitch.tcl $(PNR_COMMON),$(PNR_VERSION))
 $(PNR_DIR)/5_stitch.odb: $(PNR_DIR)/5_stitch.sha
-	$(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl)
+	$(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl,FLOW_STITCH_START=$(STITCH_START))
 
 $(PNR_DIR)/6_place.sha: $(PNR_DIR)/5_stitch.odb FORCE
 	$(call stamp,$(PNR_DIR)/5_stitch.odb flow/place.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))

@@ -61,6 +61,7 @@ report_worst_slack -min
 set setup_margin 10 ;# kept for extraction
 set hold_margin 20
 repair_design
+if {$hold_before_setup} { repair_timing -hold -hold_margin $hold_margin }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design

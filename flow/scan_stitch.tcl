@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
-read_db $results_dir/4_global.odb
+# The first placement, with the spare cells where the level has them
+read_db $results_dir/$::env(FLOW_STITCH_START)
 set block [ord::get_db_block]
 set db [ord::get_db]
 

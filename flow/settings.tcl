@@ -79,6 +79,17 @@ set sync_search_depth 1
 set place_density 0.62
 set setup_margin 0.0
 
+# CLOCK TREE AND ROUTING
+# Released levels keep one clock gate for each gate of the netlist, and repair setup ahead of hold on global routes.
+set split_clock_gates 0
+set hold_before_setup 0
+
+# LEVEL
+# A level whose flow differs from the released ones names a file of its own settings (FLOW_LEVEL_SETTINGS).
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}
+
 # TOOL HOOKS
 # The layout tool's own commands and options stand behind the procedures of the hooks file that its make include
 # names.
@@ -193,4 +204,42 @@ proc check_constraints {report} {
   set text [string trim [read $channel]]
   close $channel
   if {$text ne ""} { error "check_setup reports gaps in the constraints (see $report)" }
+}
+
+# {instance name kind}: registers that an input port reaches through logic (in), or that reach an output port
+# through logic (out). Sign-off holds their clock arrival near the mean, since the port budgets count from it. Clock,
+# reset, scan and test ports are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set queue {}
+    foreach term [$block getBTerms] {
+      if {[$term getIoType] ne $direction || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+      if {[regexp {^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_|test_mode)} [$term getName]]} continue
+      lappend queue [$term getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach term [$net getITerms] {
+        if {$direction eq "INPUT" ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          if {$direction eq "OUTPUT" || [[$term getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] [expr {$direction eq "INPUT" ? "in" : "out"}]
+          }
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {[$next getNet] eq "NULL" || [[$next getNet] getSigType] ne "SIGNAL"} continue
+          if {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]} { lappend queue [$next getNet] }
+        }
+      }
+    }
+  }
+  return $found
 }
