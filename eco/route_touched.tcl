@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# SCRATCH DESIGN
+# Every net but the touched ones comes in as special wiring, which the router keeps as it is. Cell timing plays no
+# part here, so no Liberty is read.
+foreach lef $lef_files { read_lef $lef }
+read_def $::env(ECO_SCRATCH_DEF)
+set block [ord::get_db_block]
+
+# NETS TO ROUTE
+# The router takes every regular net with two pins or more, so each such net must be on the list, and each listed
+# net must be in the design and regular.
+set channel [open $::env(ECO_TOUCHED_NETS)]
+set listed [dict create]
+foreach name [split [string trim [read $channel]]] {
+  if {$name ne ""} { dict set listed [string map {\\ {}} $name] 0 }
+}
+close $channel
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if {[dict exists $listed $name]} {
+    if {[$net isSpecial]} { error "route_touched: listed net $name is held as special wiring" }
+    dict set listed $name 1
+    continue
+  }
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "route_touched: net $name would be routed but is not listed"
+  }
+}
+set missing [dict keys [dict filter $listed value 0]]
+if {[llength $missing]} {
+  error "route_touched: [llength $missing] listed nets are not in the design: [lrange $missing 0 4]"
+}
+
+# ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose -congestion_report_file $reports_dir/eco_route_congestion.rpt
+detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
+
+# CHECKS
+set markers [routing_markers $reports_dir/eco_route_markers.rpt]
+puts "route_touched: [dict size $listed] nets routed, $markers router markers"
+if {$markers} { error "route_touched: $markers router markers (see $reports_dir/eco_route_markers.rpt)" }
+
+write_def $::env(ECO_ROUTED_DEF)
