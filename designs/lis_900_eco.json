@@ -58,10 +58,10 @@
       "+test=resteer",
       "+test=reserve",
       "+test=order",
-      "+test=predict",
+      "+test=predict+base_off+ctrl_switch",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=ring",
+      "+test=ring+ctrl_readback+ctrl_reserved",
       "+test=squash",
       "+test=random +seed=1",
       "+test=random +seed=2"
