@@ -47,6 +47,7 @@ SLOT_LAYOUT := build/pnr/final.def
 HANDOFF_NAME := lis_900_spares
 SPARE_CELLS := yes
 LEVEL_SETTINGS := flow/levels/lis_900_spares.tcl
+CLOCK_GATE_COPIES := yes
 else ifeq ($(LEVEL),lis_900_eco)
 # Release 1.2's functional change on metal alone: the patched RTL, synthesized, mapped onto the base's spare cells.
 BUILD_DIR := build/lis_900_eco
@@ -58,11 +59,15 @@ SLOT_DEF :=
 SLOT_LAYOUT := build/lis_900_spares/pnr/final.def
 HANDOFF_NAME := lis_900_eco
 DESIGN_JSON := designs/lis_900_eco.json
+FUNCTIONAL_ECO := yes
+SCAN_CHAINS := build/lis_900_spares/pnr/scan_chains.txt
+CLOCK_GATE_COPIES := yes
 else
 $(error LEVEL is lis, lis_900, lis_900_spares or lis_900_eco, not $(LEVEL))
 endif
 DESIGN_JSON ?= design.json
 LEVEL_SETTINGS ?=
+CLOCK_GATE_COPIES ?=
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # A run after a change that moves the main figures renews their record: make signoff SIGNOFF_FLAGS=--record
@@ -99,6 +104,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 -include tools/bench.mk
 -include eco/eco.mk
 -include eco/base_off.mk
+-include eco/spare.mk
+-include eco/metal_eco.mk
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(if $(FLOW_KIT),$(KIT_VIEWS))
@@ -142,6 +149,9 @@ synth-units:
 	python3 scripts/unit_cells.py $(UNITS_DIR)/lis.v | tee $(UNITS_DIR)/units.txt
 
 # EQUIVALENCE
+# Where the flow copies clock gates into the columns of their registers, the checker finds no partner for the
+# copies. Each copy is first checked to take its clock, enable and test enable from its original's sources, and is
+# then folded onto the original as a buffer of its output.
 EQ_DIR := $(BUILD_DIR)/eq
 
 # $(call equivalence,NAME,NETLIST,STAGES_DIR)
@@ -150,7 +160,8 @@ define equivalence
 	mkdir -p $(EQ_DIR)/$(1)/in
 	$(call reference_command,$(EQ_DIR)/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
 	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -n 30 $(EQ_DIR)/$(1)/ref.log; exit 1; }
-	$(call equiv_job_command,$(EQ_DIR)/$(1),$(2),$(3),$(SYNTH_DIR)/libraries.txt)
+	$(if $(CLOCK_GATE_COPIES),python3 scripts/fold_gate_copies.py $(2) $(EQ_DIR)/$(1)/folded.v)
+	$(call equiv_job_command,$(EQ_DIR)/$(1),$(if $(CLOCK_GATE_COPIES),$(EQ_DIR)/$(1)/folded.v,$(2)),$(3),$(SYNTH_DIR)/libraries.txt)
 	$(call equiv_command,$(EQ_DIR)/$(1)) || { tail -n 30 $(EQ_DIR)/$(1)/run.log; exit 1; }
 	grep -m 1 'Verdict' $(EQ_DIR)/$(1)/run.log
 	touch $(EQ_DIR)/$(1)/pass
@@ -181,7 +192,8 @@ $(EQ_DIR)/place/pass: $(EQ_DIR)/place/inputs.sha
 eq-final: $(EQ_DIR)/final/pass
 
 $(EQ_DIR)/final/inputs.sha: $(SYNTH_DIR)/lis.v $(FINAL_NETLIST) FORCE
-	$(call stamp,$(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION))
+	$(call stamp,$(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk \
+	  $(if $(CLOCK_GATE_COPIES),scripts/fold_gate_copies.py),$(EQUIV_VERSION))
 
 $(EQ_DIR)/final/pass: $(EQ_DIR)/final/inputs.sha
 	$(call equivalence,final,$(FINAL_NETLIST),$(SYNTH_DIR)/stages)
@@ -218,6 +230,8 @@ early-900:
 # layout whether or not that layout passed.
 SIGNOFF_STEPS_lis = eq eq-final signoff-level $(OWN_CHECKS) eco-signoff eq-eco eco-checks handoff eco-handoff
 SIGNOFF_STEPS_lis_900 = eq eq-final signoff-level $(OWN_CHECKS) handoff
+SIGNOFF_STEPS_lis_900_spares = $(SIGNOFF_STEPS_lis_900)
+SIGNOFF_STEPS_lis_900_eco = eq-synth eq-final signoff-level eco-own-checks eco-record handoff
 SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(LEVEL))
 
 signoff: $(SYNTH_DIR)/lis.v $(FINAL_DEF) $(FINAL_GDS)
@@ -248,11 +262,24 @@ signoff-900:
 	$(MAKE) --no-print-directory LEVEL=lis build/pnr/1_floorplan.def build/pnr/final.def kit-update
 	$(MAKE) --no-print-directory LEVEL=lis_900 signoff
 
+# RELEASE 1.2
+# One command builds the grade's base with spare cells and its metal-only ECO from a clean checkout, and signs off
+# both: release 1.0's layout for the slot, the base, then the ECO on the base's routed layout.
+.PHONY: signoff-900-eco
+
+signoff-900-eco:
+	$(MAKE) --no-print-directory LEVEL=lis build/pnr/1_floorplan.def build/pnr/final.def kit-update
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=lis_900_spares signoff || status=1; \
+	$(MAKE) --no-print-directory LEVEL=lis_900_eco signoff || status=1; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them. A step of the project's own that
 # signoff/pending lists under its own name is a known miss: its failure is printed and counted apart, and a pass
 # fails the run, since the row must then go.
-CI_STEPS = bench coverage bench-random-search synth place eq early check-floorplan $(FLOW_CI_CHECKS) early-900
+CI_STEPS = bench coverage bench-random-search synth place eq early check-floorplan $(FLOW_CI_CHECKS) early-900 \
+  bench-eco coverage-eco
 CI_LISTED = $(shell test -f signoff/pending && awk '$$1 !~ /:/ && NF {print $$1}' signoff/pending)
 
 ci:

@@ -168,10 +168,13 @@ $(PNR_DIR)/8_route.sha: $(PNR_DIR)/7_cts.odb FORCE
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/8_route.sha
 	$(call pnr_stage,8_route,flow/route.tcl)
 
+# A functional ECO level makes its stage-9 database from the base's layout instead (eco/metal_eco.mk).
+ifeq ($(FUNCTIONAL_ECO),)
 $(PNR_DIR)/9_eco.sha: $(PNR_DIR)/8_route.odb FORCE
 	$(call stamp,$(PNR_DIR)/8_route.odb flow/eco.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION) $(DONT_USE_CELLS))
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.sha
 	$(call pnr_stage,9_eco,flow/eco.tcl)
+endif
 
 $(PNR_DIR)/final.sha: $(PNR_DIR)/9_eco.odb FORCE
 	$(call stamp,$(PNR_DIR)/9_eco.odb flow/finish.tcl $(SDC) $(PNR_COMMON),$(PNR_VERSION))
