@@ -38,6 +38,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $reports_dir/eco_route_congestion.rpt
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
 
+# The router's finishing pass takes its last markers, as in the routing stage.
+finish_routing
+
 # CHECKS
 set markers [routing_markers $reports_dir/eco_route_markers.rpt]
 puts "route_touched: [dict size $listed] nets routed, $markers router markers"

@@ -39,3 +39,11 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/lis_900_spares/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only functional change on the base with spare cells"
+
+# GOALS
+# Only the nets that the patch touches are routed again: the patch's own nets, the nets whose loads it takes over,
+# the spare flops' scan nets and the spare ties that lose a pin, under a hundred for this change. The bound leaves
+# room for spare buffers on the run from the CSR to the predictor.
+[[goal]]
+figure = "nets_rerouted"
+max = 150
