@@ -109,4 +109,50 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   puts $summary "no round: setup and hold meet their margins"
   file copy -force $results_dir/8_route.odb $results_dir/9_eco.odb
 }
+
+# SLEW AFTER ROUTING
+# The router can lead a net far around a crowded channel, past the slew limit that its global route met: a scan
+# connection of the base with spare cells ran about 150 um for 42 um and reached 390 ps at SS (run 052). The buffer
+# or inverter that drives such a net is sized up two steps, and the nets of the sized cells are routed again.
+set slew_misses [sta::max_slew_violation_count]
+puts $summary "pins over their slew limit after routing: $slew_misses"
+if {$slew_misses} {
+  set block [ord::get_db_block]
+  set sizes {BUF {2 4 6f 8 12f 16f} INV {1 2 3 4 6 8}}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set resized [dict create]
+  foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set inst [$block findInst [get_full_name [$driver instance]]]
+    if {![regexp {^(BUF|INV)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size vt]} {
+      puts $summary "slew: [get_full_name $pin_name] is driven by [[$inst getMaster] getName], left as it is"
+      continue
+    }
+    set steps [dict get $sizes $kind]
+    set next [lindex $steps [expr {min([llength $steps] - 1, max(0, [lsearch $steps $size]) + 2)}]]
+    dict set resized [$inst getName] [list $inst ${kind}x$next$vt]
+  }
+  remove_fillers
+  global_route -start_incremental
+  dict for {name change} $resized {
+    lassign $change inst master
+    puts $summary "slew: $name [[$inst getMaster] getName] -> $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  detailed_placement
+  check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+  puts $summary "router markers after sizing: [finish_routing]"
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  global_connect
+  write_db $results_dir/9_eco.odb
+  extract_for_timing $extraction_rules
+  puts $summary "pins over their slew limit after sizing: [sta::max_slew_violation_count]"
+  foreach scene {slow fast shift_slow shift_fast} {
+    puts $summary [format "sized:  %-10s setup %8.1f ps, hold %6.1f ps" $scene [sta::worst_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene]]
+  }
+}
 close $summary
