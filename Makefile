@@ -151,7 +151,8 @@ synth-units:
 # EQUIVALENCE
 # Where the flow copies clock gates into the columns of their registers, the checker finds no partner for the
 # copies. Each copy is first checked to take its clock, enable and test enable from its original's sources, and is
-# then folded onto the original as a buffer of its output.
+# then folded onto the original as a buffer of its output. A metal-only ECO's routed netlist also names each spare
+# flop that it took for the register that the flop implements (ECO_SPARE_RECORD).
 EQ_DIR := $(BUILD_DIR)/eq
 
 # $(call equivalence,NAME,NETLIST,STAGES_DIR)
@@ -160,7 +161,8 @@ define equivalence
 	mkdir -p $(EQ_DIR)/$(1)/in
 	$(call reference_command,$(EQ_DIR)/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
 	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -n 30 $(EQ_DIR)/$(1)/ref.log; exit 1; }
-	$(if $(CLOCK_GATE_COPIES),python3 scripts/fold_gate_copies.py $(2) $(EQ_DIR)/$(1)/folded.v)
+	$(if $(CLOCK_GATE_COPIES),python3 scripts/fold_gate_copies.py $(2) $(EQ_DIR)/$(1)/folded.v \
+	  $(if $(filter final,$(1)),$(ECO_SPARE_RECORD)))
 	$(call equiv_job_command,$(EQ_DIR)/$(1),$(if $(CLOCK_GATE_COPIES),$(EQ_DIR)/$(1)/folded.v,$(2)),$(3),$(SYNTH_DIR)/libraries.txt)
 	$(call equiv_command,$(EQ_DIR)/$(1)) || { tail -n 30 $(EQ_DIR)/$(1)/run.log; exit 1; }
 	grep -m 1 'Verdict' $(EQ_DIR)/$(1)/run.log
@@ -193,7 +195,7 @@ eq-final: $(EQ_DIR)/final/pass
 
 $(EQ_DIR)/final/inputs.sha: $(SYNTH_DIR)/lis.v $(FINAL_NETLIST) FORCE
 	$(call stamp,$(FINAL_NETLIST) $(SYNTH_DIR)/libraries.txt $(RTL_FILES) $(EQUIV_JOB) tools/tools.mk \
-	  $(if $(CLOCK_GATE_COPIES),scripts/fold_gate_copies.py),$(EQUIV_VERSION))
+	  $(if $(CLOCK_GATE_COPIES),scripts/fold_gate_copies.py $(ECO_SPARE_RECORD)),$(EQUIV_VERSION))
 
 $(EQ_DIR)/final/pass: $(EQ_DIR)/final/inputs.sha
 	$(call equivalence,final,$(FINAL_NETLIST),$(SYNTH_DIR)/stages)

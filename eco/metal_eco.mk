@@ -7,6 +7,8 @@ ECO_ROUTE_DIR := $(PNR_DIR)/route
 ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO_MAPPED_DEF := $(SPARE_MAP_DIR)/spare_eco.def
 ECO_TOUCHED := $(SPARE_MAP_DIR)/touched_nets.txt
+LAYOUT_HIGHLIGHT := $(ECO_TOUCHED)
+ECO_SPARE_RECORD := $(SPARE_MAP_DIR)/spares_taken.tsv
 
 .PHONY: eco-route
 

@@ -240,6 +240,7 @@ layout-picture: $(LAYOUT_IMAGE)
 $(LAYOUT_IMAGE): $(FINAL_DEF) flow/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_HOOKS=$(PNR_HOOKS) FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$@ FLOW_RESULTS=$(PNR_DIR) \
+	  FLOW_HIGHLIGHT_NETS=$(LAYOUT_HIGHLIGHT) \
 	  timeout 300 openroad -gui -no_splash -no_init -threads 2 flow/layout_picture.tcl > $(PNR_LOGS)/layout_picture.log 2>&1
 	test -s $@
 

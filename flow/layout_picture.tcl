@@ -14,6 +14,14 @@ if {[catch {
   gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  # An ECO's picture also marks the nets that it routed, listed one a line in FLOW_HIGHLIGHT_NETS.
+  if {[info exists ::env(FLOW_HIGHLIGHT_NETS)] && $::env(FLOW_HIGHLIGHT_NETS) ne ""} {
+    set channel [open $::env(FLOW_HIGHLIGHT_NETS)]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      if {[$block findNet $name] ne "NULL"} { select -type Net -name $name -highlight 0 }
+    }
+    close $channel
+  }
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -width 800 \

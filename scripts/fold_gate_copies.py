@@ -51,7 +51,7 @@ def source_of(net, drivers, instances):
     fail(f"net {net} has no source within 200 buffers")
 
 
-def main(netlist_path, folded_path):
+def main(netlist_path, folded_path, spares_path=None):
     text, instances, drivers = read_netlist(netlist_path)
     copies = sorted(name for name in instances if COPY_NAME.match(name))
 
@@ -83,12 +83,33 @@ def main(netlist_path, folded_path):
         pieces.append(f" BUFx2_ASAP7_75t_R \\{name} (.A({original_pins['GCLK']}),\n    .Y({pins['GCLK']}));")
         last = end
     pieces.append(text[last:])
+    folded = "".join(pieces)
+
+    # TAKEN SPARE FLOPS
+    # A spare flop that an ECO took is named here for the register that it implements, from the ECO's record, so
+    # that the checker pairs registers by name as for every other register.
+    renamed = 0
+    if spares_path:
+        with open(spares_path) as record:
+            for line in record:
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or len(fields) < 7 or not fields[1].startswith("SDF"):
+                    continue
+                spare, register = fields[0], fields[5]
+                if spare not in instances:
+                    fail(f"the ECO's record names {spare}, which the netlist lacks")
+                folded, count = re.subn(r"(\s)" + re.escape(spare) + r"(\s*\()", r"\1\\" + register.replace("\\", r"\\") + r" \2",
+                                        folded)
+                if count != 1:
+                    fail(f"spare flop {spare} found {count} times")
+                renamed += 1
     with open(folded_path, "w") as out:
-        out.write("".join(pieces))
-    print(f"fold_gate_copies: {len(copies)} clock gate copies checked and folded onto their originals")
+        out.write(folded)
+    print(f"fold_gate_copies: {len(copies)} clock gate copies checked and folded onto their originals, "
+          f"{renamed} taken spare flops named for their registers")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: fold_gate_copies.py NETLIST FOLDED_NETLIST")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: fold_gate_copies.py NETLIST FOLDED_NETLIST [SPARES_TAKEN]")
     main(*sys.argv[1:])
