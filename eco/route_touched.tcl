@@ -34,7 +34,9 @@ if {[llength $missing]} {
 }
 
 # ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The touched nets stay on M5 and below, so that the masks of M6, M7 and their vias are kept. The longest run, from
+# the CSR to the predictor, is about 100 um, which M4 and M5 carry.
+set_routing_layers -signal M2-M5 -clock $clock_layers
 global_route -verbose -congestion_report_file $reports_dir/eco_route_congestion.rpt
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1
 
