@@ -46,6 +46,9 @@ finish_routing
 # CHECKS
 set markers [routing_markers $reports_dir/eco_route_markers.rpt]
 puts "route_touched: [dict size $listed] nets routed, $markers router markers"
-if {$markers} { error "route_touched: $markers router markers (see $reports_dir/eco_route_markers.rpt)" }
+# A trial route, which only measures the nets' lengths, may keep its markers.
+if {$markers && !([info exists ::env(ECO_ROUTE_TRIAL)] && $::env(ECO_ROUTE_TRIAL) ne "")} {
+  error "route_touched: $markers router markers (see $reports_dir/eco_route_markers.rpt)"
+}
 
 write_def $::env(ECO_ROUTED_DEF)

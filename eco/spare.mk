@@ -31,22 +31,44 @@ $(SPARE_MAP_DIR)/patch_spares.tcl $(SPARE_MAP_DIR)/patch_spares_wrong.tcl &: $(S
 # SPARES ON THE LAYOUT
 spare-map: $(SPARE_MAP_DIR)/spare_eco.def
 
-# $(call spare_layout,PATCH_DATA,RESULTS_DIR)
+# $(call spare_layout,PATCH_DATA,RESULTS_DIR,LONG_NETS)
 define spare_layout
 	@mkdir -p $(2)
 	SPARE_BASE=$(SPARE_BASE_DEF) SPARE_PATCH=$(1) SPARE_RESULTS=$(2) FLOW_RESULTS=$(2) SPARE_EXCLUDE=$(SPARE_EXCLUDE) \
+	  LONG_NETS=$(3) \
 	  $(call pnr_command,eco/spare_eco.tcl,$(2)/spare_eco.log) > /dev/null \
 	  || { grep -E '^(Error|\[ERROR|spare_eco)' $(2)/spare_eco.log | tail -n 20; exit 1; }
 	@cat $(2)/spare_eco.rpt
 endef
 
+# FIRST ROUTE
+# The patch is mapped and its nets routed once, with every other net held, to find the connections that the held
+# wiring leads over 50 um. The mapping is then made again with spare buffers on those, and that one is routed.
+SPARE_FIRST_DIR := $(SPARE_MAP_DIR)/first
+SPARE_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+$(SPARE_FIRST_DIR)/spare_eco.def $(SPARE_FIRST_DIR)/touched_nets.txt &: $(SPARE_MAP_DIR)/patch_spares.tcl \
+  $(SPARE_BASE_DEF) eco/spare_eco.tcl flow/settings.tcl $(SPARE_EXCLUDE)
+	$(call spare_layout,$(SPARE_MAP_DIR)/patch_spares.tcl,$(SPARE_FIRST_DIR),)
+
+$(SPARE_FIRST_DIR)/routed_scratch.def: $(SPARE_FIRST_DIR)/spare_eco.def eco/hold_nets.py eco/route_touched.tcl
+	python3 eco/hold_nets.py $(SPARE_TECH_LEF) $< $(SPARE_FIRST_DIR)/touched_nets.txt $(SPARE_FIRST_DIR)/scratch.def
+	@ECO_SCRATCH_DEF=$(SPARE_FIRST_DIR)/scratch.def ECO_TOUCHED_NETS=$(SPARE_FIRST_DIR)/touched_nets.txt \
+	  ECO_ROUTED_DEF=$@ ECO_ROUTE_TRIAL=1 FLOW_RESULTS=$(SPARE_FIRST_DIR) \
+	  $(call pnr_command,eco/route_touched.tcl,$(SPARE_FIRST_DIR)/route.log) > /dev/null \
+	  || { grep -E '^(Error|\[ERROR|route_touched)' $(SPARE_FIRST_DIR)/route.log | tail -n 20; exit 1; }
+	@grep '^route_touched:' $(SPARE_FIRST_DIR)/route.log
+
+$(SPARE_MAP_DIR)/long_nets.txt: $(SPARE_FIRST_DIR)/routed_scratch.def eco/long_nets.py
+	python3 eco/long_nets.py $< 50 $@
+
 $(SPARE_MAP_DIR)/spare_eco.def $(SPARE_MAP_DIR)/spare_eco.v &: $(SPARE_MAP_DIR)/patch_spares.tcl $(SPARE_BASE_DEF) \
-  eco/spare_eco.tcl flow/settings.tcl $(SPARE_EXCLUDE)
-	$(call spare_layout,$(SPARE_MAP_DIR)/patch_spares.tcl,$(SPARE_MAP_DIR))
+  eco/spare_eco.tcl flow/settings.tcl $(SPARE_EXCLUDE) $(SPARE_MAP_DIR)/long_nets.txt
+	$(call spare_layout,$(SPARE_MAP_DIR)/patch_spares.tcl,$(SPARE_MAP_DIR),$(SPARE_MAP_DIR)/long_nets.txt)
 
 $(SPARE_WRONG_DIR)/spare_eco.v: $(SPARE_MAP_DIR)/patch_spares_wrong.tcl $(SPARE_BASE_DEF) eco/spare_eco.tcl \
   flow/settings.tcl
-	$(call spare_layout,$(SPARE_MAP_DIR)/patch_spares_wrong.tcl,$(SPARE_WRONG_DIR))
+	$(call spare_layout,$(SPARE_MAP_DIR)/patch_spares_wrong.tcl,$(SPARE_WRONG_DIR),)
 
 # PROOF
 # Sign-off's equivalence check proves the edited layout's netlist equal to the patched RTL's synthesis, on a copy of

@@ -348,6 +348,105 @@ foreach entry $patch_outputs {
   }
 }
 
+# SPARE BUFFERS
+# The patch's nets are timed on their placed wires, with the slew limit taken at three quarters of the library's
+# 320 ps for the detours that routing adds. A net over it, a base net that now also runs to patch pins or a patch
+# net from a small gate, gets a spare buffer near its driver, which takes the patch pins more than 10 um away. On
+# the first layout of this ECO such nets ran to 840 ps, and one base flop's output went over its load limit (run
+# 053).
+source $::set_rc_file
+estimate_parasitics -placement
+set_max_transition 240 [current_design]
+with_output_to_variable text { report_check_types -max_slew -violators }
+set slow_nets [dict create]
+foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net]} { dict set slow_nets [get_full_name $net] 1 }
+}
+# Nets that a first route of the patch led over 50 um (LONG_NETS) count as slow too, since the held wiring can make
+# a short connection run far round.
+if {[info exists ::env(LONG_NETS)] && $::env(LONG_NETS) ne ""} {
+  set channel [open $::env(LONG_NETS)]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne ""} { dict set slow_nets $name 1 }
+  }
+  close $channel
+}
+set buffer_reach [expr {10 * $units}]
+set repeater_step [expr {50 * $units}]
+set patch_insts [dict create]
+dict for {gate_name placement} $assigned { dict set patch_insts [[lindex $placement 0] getName] 1 }
+set patch_loads [dict create]
+foreach entry $patch_outputs {
+  foreach term [dict get $output_loads [lindex $entry 0]] {
+    if {![string match *dbBTerm* $term]} { dict set patch_loads [pin_name $term] 1 }
+  }
+}
+set buffered 0
+set buffer_record [open $out_dir/spares_taken.tsv a]
+foreach net [lsort -unique [dict values $patch_nets]] {
+  if {![dict exists $slow_nets [$net getName]] && ![dict exists $slow_nets [string map {\\ {}} [$net getName]]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  lassign [center [[$driver getInst] getBBox]] driver_x driver_y
+  set far {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {![dict exists $patch_insts [[$term getInst] getName]] && ![dict exists $patch_loads [pin_name $term]]} continue
+    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] in {SI SE CLK}} continue
+    lassign [center [[$term getInst] getBBox]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $buffer_reach} { lappend far $term }
+  }
+  if {![llength $far]} continue
+  # A buffer near the driver takes the far pins, and repeaters follow every 50 um towards their middle.
+  set far_x 0
+  set far_y 0
+  foreach term $far {
+    lassign [center [[$term getInst] getBBox]] x y
+    set far_x [expr {$far_x + $x / double([llength $far])}]
+    set far_y [expr {$far_y + $y / double([llength $far])}]
+  }
+  set distance [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+  set stages [expr {1 + max(0, int(ceil($distance / $repeater_step)) - 1)}]
+  set from $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set target_x [expr {round($driver_x + ($far_x - $driver_x) * $stage / $stages)}]
+    set target_y [expr {round($driver_y + ($far_y - $driver_y) * $stage / $stages)}]
+    set best_index -1
+    set best_distance 0
+    set spares [expr {[dict exists $free BUFx4_ASAP7_75t_L] ? [dict get $free BUFx4_ASAP7_75t_L] : {}}]
+    for {set index 0} {$index < [llength $spares]} {incr index} {
+      lassign [lindex $spares $index] inst group x y
+      set gap [expr {abs($x - $target_x) + abs($y - $target_y)}]
+      if {$best_index < 0 || $gap < $best_distance} {
+        set best_index $index
+        set best_distance $gap
+      }
+    }
+    if {$best_index < 0} { error "spare_eco: no free spare BUFx4 is left for net [$net getName]" }
+    lassign [lindex $spares $best_index] buffer group x y
+    dict set free BUFx4_ASAP7_75t_L [lreplace $spares $best_index $best_index]
+    set held [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    set output [odb::dbNet_create $block eco_buffer_net_$buffered]
+    move_term [$buffer findITerm A] $from
+    move_term [$buffer findITerm Y] $output
+    foreach term $far { move_term $term $output }
+    $buffer setDoNotTouch $held
+    dict set assigned eco_buffer_$buffered [list $buffer $group $x $y BUFx4_ASAP7_75t_L {} $target_x $target_y]
+    puts $buffer_record [format "%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%.3f\t%.3f\t%s" [$buffer getName] \
+      BUFx4_ASAP7_75t_L $group [expr {double($x) / $units}] [expr {double($y) / $units}] buffer \
+      BUFx4_ASAP7_75t_L [expr {double($target_x) / $units}] [expr {double($target_y) / $units}] \
+      "stage [expr {$stage + 1}] of [$net getName] to [llength $far] pins"]
+    set from $output
+    incr buffered
+  }
+}
+close $buffer_record
+puts "spare_eco: $buffered spare buffers on long patch wires"
+
 # CHECKS
 # Every patch net must end up with one driver, and every spare input on a patch net or its tie.
 foreach net_name [dict keys $patch_nets] {
@@ -385,5 +484,6 @@ set summary [open $out_dir/spare_eco.rpt w]
 puts $summary "patch gates: [llength $patch_gates], spares taken: [dict size $assigned] of $spare_count"
 puts $summary "loads moved onto the patch: $moved"
 puts $summary "touched nets: [dict size $touched]"
+puts $summary "spare buffers on long patch wires: $buffered"
 close $summary
 puts "spare_eco: [dict size $assigned] spares taken, $moved loads moved, [dict size $touched] nets touched"
