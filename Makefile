@@ -61,6 +61,10 @@ HANDOFF_NAME := lis_900_eco
 DESIGN_JSON := designs/lis_900_eco.json
 FUNCTIONAL_ECO := yes
 SCAN_CHAINS := build/lis_900_spares/pnr/scan_chains.txt
+TIMED_CHAINS := $(SCAN_CHAINS)
+# The ECO database is read back from DEF, and the flow's extraction of it gives slews that sign-off's does not, so its
+# delays for the timed shift take sign-off's parasitics.
+SDF_SPEF_DIR := build/signoff/lis_900_eco/parasitics
 CLOCK_GATE_COPIES := yes
 else
 $(error LEVEL is lis, lis_900, lis_900_spares or lis_900_eco, not $(LEVEL))
