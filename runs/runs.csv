@@ -76,3 +76,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 050e,release-1.0-make-signoff-cea35da-eco-repeated,sign-off,38,0,15,0,0,,87834
 048g,lis-rebuild-scan-en-bound-always-taken-back,placement,95,0,,,,,
 050k,release-1.0-make-signoff-cea35da-eco-out-of-memory,sign-off,,,,,,,
+052,spare-base-first-layout,sign-off,52,0,11,0,0,12945,91480
+052b,spare-base-slew-drivers-sized,sign-off,52,0,12,0,0,12946,91480

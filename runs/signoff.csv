@@ -33,6 +33,23 @@ lis_900,setup_slack_ns,0.019326
 lis_900,synth_cells,65448
 lis_900,timed_endpoints,60161
 lis_900,wire_length_um,1.07634e+06
+lis_900_spares,bench_cycles,3685
+lis_900_spares,bench_dispatch_issue_cycles,6
+lis_900_spares,bench_loads_per_cycle,4
+lis_900_spares,bench_replay_issue_cycles,3
+lis_900_spares,cell_area_um2,12945.6
+lis_900_spares,core_area_um2,25344.1
+lis_900_spares,die_area_um2,26213.4
+lis_900_spares,excepted_endpoints,314
+lis_900_spares,exceptions,10
+lis_900_spares,hold_slack_ns,0.01196
+lis_900_spares,max_delays_ns,11.111
+lis_900_spares,period_ns,1.111
+lis_900_spares,power_mw,90.2944
+lis_900_spares,setup_slack_ns,0.052436
+lis_900_spares,synth_cells,65448
+lis_900_spares,timed_endpoints,60827
+lis_900_spares,wire_length_um,1.10454e+06
 lis_eco,bench_cycles,3542
 lis_eco,bench_dispatch_issue_cycles,6
 lis_eco,bench_loads_per_cycle,4
