@@ -289,7 +289,7 @@ SDF_CORNERS := SS FF
 .PHONY: sdf
 sdf: $(foreach corner,$(SDF_CORNERS),$(SDF_DIR)/lis_$(corner)_shift.sdf)
 
-$(SDF_DIR)/lis_%_shift.sdf: $(SDF_DATABASE) $(SDF_RULES) flow/sdf.tcl $(SDC) $(PNR_COMMON)
+$(SDF_DIR)/lis_%_shift.sdf: $(SDF_DATABASE) $(SDF_RULES) flow/sdf.tcl $(SDC) $(PNR_COMMON) $(if $(SDF_SPEF_DIR),$(SDF_SPEF_DIR)/%.spef)
 	@mkdir -p $(SDF_DIR)/logs
 	@$(if $(SDF_SPEF_DIR),test -s $(SDF_SPEF_DIR)/$*.spef || { echo "sdf: $(SDF_SPEF_DIR)/$*.spef is missing" >&2; exit 1; })
 	@FLOW_RESULTS=$(SDF_DIR) FLOW_SDC=$(SDC) FLOW_DATABASE=$(SDF_DATABASE) FLOW_RULES=$(SDF_RULES) \
