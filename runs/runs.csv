@@ -78,3 +78,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 050k,release-1.0-make-signoff-cea35da-eco-out-of-memory,sign-off,,,,,,,
 052,spare-base-first-layout,sign-off,52,0,11,0,0,12945,91480
 052b,spare-base-slew-drivers-sized,sign-off,52,0,12,0,0,12946,91480
+053,metal-eco-first-layout-electrical,sign-off,,,,0,0,,91480
+053b,metal-eco-spare-buffers,sign-off,52,0,11,0,0,12946,91480

@@ -33,6 +33,23 @@ lis_900,setup_slack_ns,0.019326
 lis_900,synth_cells,65448
 lis_900,timed_endpoints,60161
 lis_900,wire_length_um,1.07634e+06
+lis_900_eco,bench_cycles,3685
+lis_900_eco,bench_dispatch_issue_cycles,6
+lis_900_eco,bench_loads_per_cycle,4
+lis_900_eco,bench_replay_issue_cycles,3
+lis_900_eco,cell_area_um2,12945.6
+lis_900_eco,core_area_um2,25344.1
+lis_900_eco,die_area_um2,26213.4
+lis_900_eco,excepted_endpoints,314
+lis_900_eco,exceptions,10
+lis_900_eco,hold_slack_ns,0.011141
+lis_900_eco,max_delays_ns,11.111
+lis_900_eco,period_ns,1.111
+lis_900_eco,power_mw,90.2996
+lis_900_eco,setup_slack_ns,0.052203
+lis_900_eco,synth_cells,65445
+lis_900_eco,timed_endpoints,60829
+lis_900_eco,wire_length_um,1.10627e+06
 lis_900_spares,bench_cycles,3685
 lis_900_spares,bench_dispatch_issue_cycles,6
 lis_900_spares,bench_loads_per_cycle,4
