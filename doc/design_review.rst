@@ -5,8 +5,11 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Rows
 R1 to R12 are those findings, each with the case that fails, and the
 *Load issue scheduler specification* carries every fix. Rows F1 to F7 are
-faults found while the specification was written. The last table records cases
-that were open and are now decided in *Interface of the load issue scheduler*.
+faults found while the specification was written. Rows R13 to R17 come from
+the same kind of review of release 1.2, the grade's base with spare cells and
+the BASE_OFF change, and have a table of their own. The last table records
+cases that were open and are now decided in *Interface of the load issue
+scheduler*.
 
 The review found sound the 6-cycle dispatch-to-issue and 3-cycle replay
 latencies, the 5-cycle credit loop against 24 credits, the limit of three
@@ -213,6 +216,72 @@ Findings
      - ``+test=reset_core`` with ring requests across the end of the core
        reset, ``+test=ring``
      - passes
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R13
+     - BASE_OFF read from its register at the rule-3 select acts one dispatch
+       cycle before STEER_EN, which reaches the choice through the
+       predictor's copy register. With CTRL at 0x7, a write of 0x1 gives one
+       cycle of loads STEER_EN at 1 and BASE_OFF at 0, and a load with a
+       valid base entry and no stride hit goes to its base-value bank, which
+       neither value allows.
+     - moderate
+     - BASE_OFF gates the D side of each slot's registered base-valid bit,
+       which acts as its copy, so both bits of one write act from the same
+       dispatch cycle.
+     - ``+test=ctrl_switch`` of the patched bench, one write of both bits in
+       mid-traffic
+     - passes on the patched RTL; the released RTL and a BASE_OFF that acts one cycle early or late fail it (run 053)
+   * - R14
+     - The grade's port registers lie within 55.52 ps of their mean clock
+       arrival against 55.55 ps at SS (release 1.1), 0.03 ps in hand. A new
+       clock tree for the base, spare flops on the port registers' leaf nets,
+       or the router moving neighbouring wires in the ECO each can move the
+       spread past the bar.
+     - serious
+     - The base sets the spread with a margin, at its cause in the tree, and
+       keeps spare flops off the port registers' leaf nets. The ECO holds
+       every unchanged net as special wiring while it routes.
+     - sign-off ``clocks`` of ``lis_900_spares`` and ``lis_900_eco``
+     - ``lis_900_spares``: 19.1 ps at SS, 36.4 ps inside the bar (run 052); ``lis_900_eco``: 19.3 ps (run 053)
+   * - R15
+     - Spare cells added to the flow of ``lis_900`` change its database, so
+       release 1.1 could no longer be rebuilt as signed off.
+     - serious
+     - The base with spares is a new level, ``lis_900_spares``, and
+       ``lis_900`` keeps its flow.
+     - ``lis_900`` rebuilt byte for byte in the clean ``make signoff-900``
+     - a clean clone of this release's scripts rebuilt ``lis_900``'s routed DEF and netlist byte for byte (run 052); the clean ``make signoff-900`` has not run since
+   * - R16
+     - Release 1.1 said only that CTRL's other bits read 0. Software that
+       writes ones there (0xFFFFFFFF) would set BASE_OFF on ``lis_900_eco``
+       and change its steering.
+     - minor
+     - Bits 31:3 are reserved. Software must write them as 0, they read 0
+       and a write to them has no effect, as the interface states.
+     - *Interface of the load issue scheduler*, ``+test=ctrl_reserved``
+     - passes on the patched RTL (run 053)
+   * - R17
+     - A timing repair in the ECO that sizes, moves or swaps a cell changes
+       the base layers, so the change is no longer metal-only.
+     - moderate
+     - The ECO's sign-off keeps the base layers in its ``frozen`` table, and
+       timing is met with spare buffers and wiring alone.
+     - the ECO's sign-off configuration, and its record of the spares taken,
+       the touched nets and the changed masks
+     - 34 spares, 90 nets, masks M1 to M7 changed, M8 and M9 kept (run 053)
 
 Decided cases
 -------------

@@ -264,3 +264,33 @@ FF     244.4 to 358.7 ps     287.4 to 344.4 ps
 
 These include the block's clock insertion delay, 404 ps at SS on average
 (the flow's figure, run 048), against 346 ps in release 1.0.
+
+Release 1.2: lis_900_spares and lis_900_eco
+-------------------------------------------
+
+``lis_900_spares`` is the 900 MHz grade rebuilt with 1,064 spare cells in 56
+groups, and ``lis_900_eco`` is its metal-only ECO that adds CTRL bit 2,
+BASE_OFF (*Interface of the load issue scheduler*, Registers). Both keep the
+slot of ``lis``: die, macros, pins and their layers are those of release 1.0,
+and the port budgets, clocks, resets and power rules are those of
+``lis_900``.
+
+- The ECO changes the masks of M1 to M7 and their vias only, and only on the
+  nets that it routed. The base layers and M8 and M9 are those of
+  ``lis_900_spares``, so the ECO's LEF is the base's.
+- Software writes CTRL bits 31:3 as 0. On ``lis_900_eco`` bit 2 is BASE_OFF;
+  at every other level it reads 0 and ignores writes.
+- The spare cells by region, for the next ECO, are listed by ``make
+  LEVEL=lis_900_spares spares`` in ``build/lis_900_spares/pnr/reports/
+  spares.rpt`` (group, region, place), and those that the ECO took in
+  ``build/lis_900_eco/map/spares_taken.tsv``.
+- ``make LEVEL=lis_900_spares handoff`` and ``make LEVEL=lis_900_eco handoff``
+  write each level's views under ``build/LEVEL/handoff/LEVEL``: ``lis.gds``,
+  ``lis.lef``, ``lis_SS.lib``, ``lis_TT.lib`` and ``lis_FF.lib`` (mode
+  ``func``, one session a corner), ``lis.v``, ``lis.spef`` (the updated
+  extraction rules), ``lis_func.sdc`` and ``lis_shift.sdc``, and the clock to
+  output of the ``iss_`` and ``crd_`` ports at each corner.
+
+The base's clock insertion delay is 363 ps at SS on average (the flow's
+figure, run 052), 41 ps less than release 1.1's, so the clock to output of
+its ports is shorter by about that much.

@@ -216,7 +216,8 @@ address name         kind reset     meaning
 ======= ============ ==== ========= =========================================
 0x00    CTRL         rw   0x3       bit 0 PREDICT_EN: train the predictor tables.
                                     bit 1 STEER_EN: steer by prediction.
-                                    Other bits read 0.
+                                    bit 2 BASE_OFF: skip rule 3 of the bank choice (``lis_900_eco`` only).
+                                    Bits 31:3 are reserved.
 0x01    THRESHOLD    rw   0x2       bits 1:0: least stride confidence for a stride prediction. Other bits read 0.
 0x02    SNAPSHOT     w    .         a write copies every counter into its snapshot; with data bit 0 set it also clears the counters. Reads return 0.
 0x10    DISPATCHED   r    0         loads taken on ``dsp_``
@@ -236,6 +237,28 @@ cycle. A SNAPSHOT write captures each counter's value before that cycle's
 events; with clear, the counter restarts at that cycle's events, so no event is
 lost.
 
+BASE_OFF is release 1.2's change and exists only in the patched design
+``lis_900_eco``. In ``lis``, ``lis_eco``, ``lis_900`` and ``lis_900_spares``
+bit 2 reads 0 and a write to it has no effect. Its reset value is 0, so
+software that writes 0x3 to CTRL gets the steering of the earlier releases at
+every level. Bits 31:3 of CTRL are reserved. Software must write them as 0.
+They read 0, and a write to them has no effect.
+
+A CTRL write reaches the bank choice from one dispatch cycle on, the same for
+STEER_EN and BASE_OFF. The ring bounds that cycle:
+
+- A load on ``dsp_`` before the write request arrives at the station sees the
+  old value of both bits.
+- A load on ``dsp_`` after the reply has left the station sees the new value
+  of both bits.
+- A load in between sees the old or the new value of both bits, never
+  STEER_EN of one value and BASE_OFF of the other.
+
+Here a load is before the request when its core cycle ends at or before the
+``ring_clk`` edge that samples the request on ``ring_in_``, and after the
+reply when its core cycle begins at or after the ``ring_clk`` edge that ends
+the reply's cycle on ``ring_out_``.
+
 Prediction
 ----------
 
@@ -252,9 +275,17 @@ The bank of slot ``s`` is chosen as follows, in this order:
 1. STEER_EN is 0: bank ``s``.
 2. The entry at the index is valid, its tag matches (a hit), and its
    confidence is at least THRESHOLD: bits [7:6] of last + stride.
-3. The base-value entry of ``dsp_base_arch`` is valid: bits [7:6] of the base
-   value plus the sign-extended displacement.
+3. BASE_OFF is 0 and the base-value entry of ``dsp_base_arch`` is valid:
+   bits [7:6] of the base value plus the sign-extended displacement.
 4. Otherwise bank ``s``.
+
+In every level but ``lis_900_eco`` BASE_OFF reads 0 (see Registers), and
+rule 3 applies whenever the base-value entry is valid. With BASE_OFF at 1 a
+load without a confident stride hit goes to bank ``s``, and with STEER_EN at 0
+the bit has no effect. BASE_OFF takes no part in training, which follows
+PREDICT_EN alone. The bank choice is made once for each load, in its dispatch
+pipe, so a CTRL write does not change the bank of a load already in the
+dispatch buffer or a sub-queue.
 
 Training uses each AGU result whose ``replay`` bit is 0, while PREDICT_EN is 1:
 
@@ -383,4 +414,5 @@ ring request while the core domain is in reset   error reply
 ring request while the ring domain is in reset   dropped, no reply
 reply ready while a message passes               the message is forwarded, the reply waits
 second request for the station while one is held dropped, no reply
+CTRL write while loads are dispatched            STEER_EN and BASE_OFF act from one dispatch cycle, within the ring's bound (see Registers)
 ================================================ ==========================================

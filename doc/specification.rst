@@ -1090,6 +1090,193 @@ The port registers' spread about their mean clock arrival is the tightest
 item, 55.52 ps against 5% of the period (55.55 ps), since the grade's tree is
 58 ps longer at SS than release 1.0's.
 
+Release 1.2: spare cells and BASE_OFF
+-------------------------------------
+
+Release 1.2 adds one control bit to the 900 MHz grade, BASE_OFF, and puts it
+in on the metal and via masks alone. For that the grade is rebuilt once with
+spare cells, and the change is an ECO on that database. Two levels are added,
+and the earlier ones build and sign off as released.
+
+==================== ==========================================================
+level                content
+==================== ==========================================================
+``lis_900``          release 1.1, rebuilt unchanged
+``lis_900_spares``   the grade's RTL, kit, die, pins and macros, with groups of
+                     spare cells placed over the core
+``lis_900_eco``      the metal-only ECO on the routed database of
+                     ``lis_900_spares``, which adds BASE_OFF
+==================== ==========================================================
+
+We keep ``lis_900`` as it is, since placing spares in its own flow would
+change the database that release 1.1 signed off (R15). The patched RTL, model
+and testbench exist only as patches under ``eco/``, which make applies to
+copies.
+
+BASE_OFF
+~~~~~~~~
+
+CTRL bit 2, BASE_OFF, skips rule 3 of the bank choice (the base-value table)
+while it is 1, so a load without a confident stride hit goes to bank ``s``.
+Its reset value is 0, so software that writes 0x3 keeps release 1.1's
+steering. The interface gives the rule, the levels in which the bit exists
+and the bound on when a write acts.
+
+Both bits of one CTRL write must act from the same dispatch cycle. CTRL sits
+at the west edge and the predictor in the front end, so STEER_EN reaches the
+bank choice in dispatch cycle 2 through the predictor's copy register
+(``steer_enable_q``). When the register side writes CTRL at the end of its
+access cycle ``w``, the copy takes the value at the end of ``w+1``, and
+STEER_EN acts on loads on ``dsp_`` from cycle ``w`` on. BASE_OFF gates the D
+side of each slot's registered base-valid bit (``base_valid_q[s]``), which is
+written at the end of dispatch cycle 1. That register then acts as BASE_OFF's
+copy, and BASE_OFF also acts on loads from cycle ``w`` on. The wire of about
+150 um from the CTRL register to the predictor keeps most of a cycle.
+
+A BASE_OFF register read at the rule-3 select would act one cycle earlier,
+on the loads of cycle ``w-1``. With CTRL at 0x7, a write of 0x1 would then give
+those loads STEER_EN at 1 and BASE_OFF at 0. A load among them with a valid
+base entry and no stride hit would go to its base-value bank, which neither
+value allows (R13).
+
+The change is one register with reset and write enable beside the other CTRL
+bits, its read-back at bit 2, the wire to the front end and one gate on each
+of the four base-valid bits. Training, the stride table and the sub-queues are
+untouched.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO can use only cells that are already placed, so the base must
+hold enough unused cells, of the right kinds and near enough, for the changes
+that a block like this meets late. We size the groups from three such
+changes.
+
+====================================== ===================================== ============
+change                                 cells                                 groups
+====================================== ===================================== ============
+a control bit such as BASE_OFF         one register with reset and write     two or three
+                                       enable, about four gates at its use,
+                                       a read-back term, and buffers on
+                                       about 150 um from the CSR at the west
+                                       edge to the predictor in the front
+                                       end, 10 to 20 cells
+a few gates on a steering or pick path 2 to 6 gates and a buffer             one
+inside one bank column
+a counter's enable                     one or two gates                      one
+====================================== ===================================== ============
+
+A group must therefore hold two registers, two-input gates and a few complex
+ones for a write enable or a select, and buffers of two strengths. Each group
+has 19 spares and one tie cell.
+
+=========================== ======= ==================================================
+cell                        count   use
+=========================== ======= ==================================================
+SDFHx1, RVT                 2       a new register, a scan flop like the design's own
+NAND2x1, NOR2x1             2, 2    gates at a register's use
+AND2x2, OR2x2               1, 1    enables and masks
+AOI22x1, OAI22x1, AO22x1    1, 1, 1 write enable, select, read-back term
+XOR2x1                      1       a compare or a toggle
+INVx1, INVx3                2, 1    polarity
+BUFx2, BUFx4                2, 2    a long wire, such as the run from the CSR
+TIELOx1, RVT                1       ties every spare input low, the flops' D included
+=========================== ======= ==================================================
+
+The logic spares are LVT. A spare cannot be swapped to another threshold
+voltage once the base layers are frozen, so it is placed at the faster one
+that does not count against the SLVT cap.
+
+Groups are placed after the first global placement, where the logic has
+settled, on a grid of tiles 16 by 3 over the core of 321.46 x 78.84 um, each
+about 20.1 um wide and 26.3 um high. A tile whose standard-cell area is under
+a quarter of the mean tile's gets no group, since macros fill it. A tile over
+1.5 times the mean gets two, one at the middle of each half of its logic, and
+every other tile gets one at the middle of its logic. The CSR and the ring
+node get a group of their own at the middle of their registers, since a
+control bit starts there. With a group near the middle of each tile, no point
+of logic lies further from one than about half a tile's diagonal, 16.5 um. The
+grid covers every region where a change can land: the bank columns, the front
+end between the stride-table macros and the banks, the dispatch side at the
+north edge, the CSR and ring node at the west edge, and the AGU and issue side
+at the south edge. We planned about 48 groups from the tile count, and the
+dense bank columns took eight more.
+
+============================ ============= ===============================
+figure                       plan          ``lis_900_spares`` (run 052)
+============================ ============= ===============================
+spare groups                 about 48      56
+spare cells                  about 910     1,064, and 56 tie cells
+share of the routed cells    about 1%      1.2% of 91,480
+============================ ============= ===============================
+
+- Spares are dont_touch, so no repair step sizes, moves or removes them.
+- The spare flops are clocked by ``core_clk`` under the clock tree, like every
+  other flop, so that one can become a register without a new clock net. They
+  are stitched into the seven core scan chains by location, which adds 112
+  flops, 16 to each chain.
+- The spare flops are kept off the leaf nets of the port registers, since a
+  spare's clock pin on such a leaf would move their arrival. Those registers
+  must stay within 5% of the period (55.55 ps) of their mean clock arrival,
+  and release 1.1 had 0.03 ps in hand (R14). The base sets that spread with a
+  margin, at its cause in the tree, since the ECO cannot rebuild the tree.
+
+Clock tree and routing of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed tree put its latest port registers, the AGU result
+registers of bank 2 (``u_resteer.g_port[2]``), 54 ps after the mean arrival
+of all registers at SS. They sit behind one clock gate, and the placer spread
+that gate's registers over 110 um of the front end, because the re-steer and
+training logic that they feed lies there. The gated branch therefore had the
+gate and three buffer levels below it, and the trunk above the column taps
+carried a BUFx4 level of about 80 ps, as the tree builder balanced every
+branch against the gated ones. The grade's tree was 58 ps longer at SS than
+release 1.0's (404 ps against 346 ps mean latency).
+
+The base copies every clock gate whose registers lie in more than one tree
+column into each of those columns, at the middle of that column's registers,
+so that no gated branch crosses a column (110 copies). The trunk then needs
+no BUFx4 level, the mean latency at SS falls from 404 ps to 363 ps, and the
+port registers lie within 19.1 ps of the mean at sign-off (run 052), against
+the limit of 55.55 ps. A copy is an integrated clock gate with the
+same enable, so the logic is unchanged. The 17 ps that the base's tree still
+has over release 1.0's were not taken apart. The updated kit's wire
+capacitance and the 3,600 more cells both count in them.
+
+On global routes release 1.1's setup repair reached +22.6 ps and was then
+taken back whole, because it cost hold slack where hold already missed by
+42 ps at FF. Detailed routing therefore started at -89.5 ps, and only the
+repair round after routing closed it. The base repairs hold first on global
+routes, so the setup repair stands, and detailed routing starts at +7.8 ps
+setup and +2.0 ps hold. Both changes are settings of this level alone, so
+``lis_900`` keeps its flow and its layout.
+
+ECO on metal
+~~~~~~~~~~~~
+
+The ECO applies the patches under ``eco/`` to copies of the RTL, model and
+testbench and synthesizes the patched RTL with the grade's settings. The
+patched synthesis is laid out afresh by its tools, so only a fifth of its
+gates match the base's by structure. The changed logic is therefore found by
+matching nets of the two syntheses and of the base's routed netlist by
+structure and by value over random patterns, from the ports, the registers by
+name and the macro pins. That gives one new register (``u_csr.base_off``) and
+five changed loads (``base_valid_q[0..3]`` and ``reply_data[2]``), 23 cells of
+the patched synthesis. They are mapped again onto the spare types alone, and
+each gate takes the free spare of its type nearest to the pins that it joins.
+Only the touched nets are routed, on M2 to M5, while every other net is held
+as special wiring, since an incremental route moves neighbouring wires and
+clock trunks otherwise. A spare that the router could not reach is listed
+with its reason and not taken.
+
+The layout is extracted with the updated kit's rules and signed off as
+``lis_900_eco``, and its netlist is proved equal to the patched RTL's
+synthesis. The sign-off's ``frozen`` table keeps the base layers, ports,
+pins, pin order and outline, so no cell is sized, moved or swapped, and
+timing is met with spare buffers and wiring alone (R17). The change took 34
+spares and rerouted 90 nets, within a bound of 150 (run 053).
+
 Implementation figures
 ----------------------
 
