@@ -145,5 +145,9 @@ routing, repair and final stages), each change acting only where a level's
 settings or its layout call for it. ``make LEVEL=lis_900`` in a build folder
 of its own rebuilt release 1.1 from synthesis: the floorplan through the
 routed database, the final DEF and the final netlist are byte for byte those
-of runs 048 and 051. The clean ``make signoff-900`` has not been run on these
-scripts.
+of runs 048 and 051, and release 1.0's the same against run 050. From a clean
+clone of commit 90b75f8, ``make LEVEL=lis build/pnr/final.def kit-update``
+and ``make LEVEL=lis_900 build/lis_900/pnr/final.def`` took 13.5 minutes, and
+both final DEFs, netlists and ECO-stage databases are byte for byte those of
+runs 050 and 051. The clean ``make signoff`` and ``make signoff-900`` have
+not been run on these scripts.

@@ -80,3 +80,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 052b,spare-base-slew-drivers-sized,sign-off,52,0,12,0,0,12946,91480
 053,metal-eco-first-layout-electrical,sign-off,,,,0,0,,91480
 053b,metal-eco-spare-buffers,sign-off,52,0,11,0,0,12946,91480
+052c,clean-clone-90b75f8-lis-and-lis_900-layouts-byte-identical,routing,,,,0,0,,
