@@ -50,10 +50,11 @@ The sign-off lines::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS lis_900: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The synthesized netlist and the routed DEF and netlist are byte for byte those
-of run 051 (SHA-256 of ``build/lis_900/pnr/final.def`` starts 20027207d600,
-of ``final.v`` 4b3232c5f61f), and release 1.0's routed DEF built for the slot
-is that of run 050 (4f77cb96bdc9). Every figure equals the record: setup
+The synthesized netlist and the routed DEF and netlist (SHA-256 of
+``build/lis_900/pnr/final.def`` starts 20027207d600, of ``final.v``
+4b3232c5f61f) are byte for byte those of the project's working build, which
+run 052 found equal to run 051's, and so is release 1.0's routed DEF built
+for the slot (4f77cb96bdc9). Every figure equals the record: setup
 +19.3 ps at SS, hold +13.0 ps at FF, power 88.9 mW, 65,448 synthesized cells.
 Two mutants survive, the same two as in run 046, and the mutants check
 passes with them, as before.

@@ -84,3 +84,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 054,clean-make-signoff-900-eco-71ffeca-spares,sign-off,52,0,12,0,0,12946,91480
 054e,clean-make-signoff-900-eco-71ffeca-eco,sign-off,52,0,11,0,0,12946,91480
 055,clean-make-signoff-900-71ffeca,sign-off,19,0,13,0,0,12615,91166
+056,clean-make-signoff-71ffeca,sign-off,59,0,14,0,0,12573,87831
+056e,clean-make-signoff-71ffeca-eco,sign-off,38,0,15,0,0,,87834
