@@ -243,7 +243,7 @@ Release 1.2
        dispatch cycle.
      - ``+test=ctrl_switch`` of the patched bench, one write of both bits in
        mid-traffic
-     - passes on the patched RTL; the released RTL and a BASE_OFF that acts one cycle early or late fail it (run 053)
+     - passes on the patched RTL, also in the clean sign-off of ``lis_900_eco`` (run 054); the released RTL and a BASE_OFF that acts one cycle early or late fail it (run 053)
    * - R14
      - The grade's port registers lie within 55.52 ps of their mean clock
        arrival against 55.55 ps at SS (release 1.1), 0.03 ps in hand. A new
@@ -255,7 +255,7 @@ Release 1.2
        keeps spare flops off the port registers' leaf nets. The ECO holds
        every unchanged net as special wiring while it routes.
      - sign-off ``clocks`` of ``lis_900_spares`` and ``lis_900_eco``
-     - ``lis_900_spares``: 19.1 ps at SS, 36.4 ps inside the bar (run 052); ``lis_900_eco``: 19.3 ps (run 053)
+     - ``lis_900_spares``: 19.1 ps at SS, 36.4 ps inside the bar; ``lis_900_eco``: 19.3 ps (runs 052 and 053, equal in the clean run 054)
    * - R15
      - Spare cells added to the flow of ``lis_900`` change its database, so
        release 1.1 could no longer be rebuilt as signed off.
@@ -263,7 +263,7 @@ Release 1.2
      - The base with spares is a new level, ``lis_900_spares``, and
        ``lis_900`` keeps its flow.
      - ``lis_900`` rebuilt byte for byte in the clean ``make signoff-900``
-     - a clean clone of this release's scripts rebuilt ``lis_900``'s routed DEF and netlist byte for byte (run 052); the clean ``make signoff-900`` has not run since
+     - the clean ``make signoff-900`` of commit 71ffeca rebuilt ``lis_900``'s synthesized netlist, routed DEF and netlist byte for byte those of run 051 and gave SIGNOFF PASS with the record check (run 055)
    * - R16
      - Release 1.1 said only that CTRL's other bits read 0. Software that
        writes ones there (0xFFFFFFFF) would set BASE_OFF on ``lis_900_eco``
@@ -272,7 +272,7 @@ Release 1.2
      - Bits 31:3 are reserved. Software must write them as 0, they read 0
        and a write to them has no effect, as the interface states.
      - *Interface of the load issue scheduler*, ``+test=ctrl_reserved``
-     - passes on the patched RTL (run 053)
+     - passes on the patched RTL (runs 053 and 054)
    * - R17
      - A timing repair in the ECO that sizes, moves or swaps a cell changes
        the base layers, so the change is no longer metal-only.
@@ -281,7 +281,7 @@ Release 1.2
        timing is met with spare buffers and wiring alone.
      - the ECO's sign-off configuration, and its record of the spares taken,
        the touched nets and the changed masks
-     - 34 spares, 90 nets, masks M1 to M7 changed, M8 and M9 kept (run 053)
+     - 45 spares (11 of them buffers), 104 nets, no cell added, removed, resized or moved; masks M1 to M5 and V1 to V4, M6 and V5 on 2 nets, M7 and V6 on 1; base layers, M8 and M9 unchanged (runs 053 and 054)
 
 Decided cases
 -------------

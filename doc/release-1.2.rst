@@ -10,14 +10,14 @@ bank choice (*Interface of the load issue scheduler*, Registers). Releases 1.0
 and 1.1 stay as released, and their layouts rebuild byte for byte with this
 release's scripts.
 
-On this repository's build, ``make LEVEL=lis_900_spares signoff`` gave
-SIGNOFF PASS for the base (29 checks passed, 5 not applicable) and ``make
-LEVEL=lis_900_eco signoff`` gave SIGNOFF PASS for the ECO (29 checks passed,
-5 not applicable), from the scripts of commit 9d2a5c1 (runs 052 and 053).
-Every own check of both passed, the ECO's timed scan shift in a run of its
-own after its SDF rule was made to follow sign-off's parasitics. The
-release's one command, ``make signoff-900-eco``, has not yet run from a clean
-checkout.
+From a clean checkout of commit 71ffeca, the release's one command, ``make
+signoff-900-eco SIGNOFF_FLAGS=--release``, gave SIGNOFF PASS for the base
+and for the ECO (30 checks passed, 4 not applicable, at each level), with
+the record check, and every own check of both passed (run 054). Its layouts
+are byte for byte those of runs 052 and 053, where the two levels were first
+signed off step by step. From clean checkouts of the same commit, ``make
+signoff-900`` signed off release 1.1 again (run 055) and ``make signoff``
+release 1.0 (run 056), each on a layout byte for byte as released.
 
 Views
 -----
@@ -61,6 +61,8 @@ the requirements.
 Figures
 -------
 
+The figures are those of runs 054 and 055, from commit 71ffeca.
+
 ================================== ============== ==================== ====================
 figure                             ``lis_900``    ``lis_900_spares``   ``lis_900_eco``
 ================================== ============== ==================== ====================
@@ -77,8 +79,9 @@ nets rerouted                      n/a            n/a                  104
 
 The port registers' bar is 55.55 ps, 5% of the period.
 
-The ECO's masks: M1 to M5 and V1 to V4 on the 104 routed nets, M6, V5, M7 and
-V6 on three nets that had wiring there in the base, M8 and M9 unchanged.
+The ECO's masks are M1 to M5 and V1 to V4 on the 104 routed nets, and M6 and
+V5 on two nets and M7 and V6 on one, where those nets had wiring in the base.
+M8 and M9 are unchanged.
 
 Pending rows
 ------------
@@ -88,9 +91,6 @@ None. ``signoff/pending`` does not exist.
 Known weaknesses
 ----------------
 
-- Neither level has been signed off from a clean checkout, and releases 1.0
-  and 1.1 have not been signed off again on this release's scripts (their
-  layouts rebuild byte for byte).
 - Spares of a group abut one another, and three of them could not be reached
   beside their group's tie wiring; they are listed as not to be taken.
 - The ECO's nets run far round the held wiring, and 11 spare buffers carry
