@@ -81,6 +81,7 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 053,metal-eco-first-layout-electrical,sign-off,,,,0,0,,91480
 053b,metal-eco-spare-buffers,sign-off,52,0,11,0,0,12946,91480
 052c,clean-clone-90b75f8-lis-and-lis_900-layouts-byte-identical,routing,,,,0,0,,
+054k,clean-clone-71ffeca-stopped-lock-not-compared,sign-off,,,,,,,
 054,clean-make-signoff-900-eco-71ffeca-spares,sign-off,52,0,12,0,0,12946,91480
 054e,clean-make-signoff-900-eco-71ffeca-eco,sign-off,52,0,11,0,0,12946,91480
 055,clean-make-signoff-900-71ffeca,sign-off,19,0,13,0,0,12615,91166
