@@ -1112,10 +1112,15 @@ module lis_tb;
 
   // TESTS
   // WORKLOAD
+  // The rate is measured from a clean start, after load pipe 0 holds its results for four cycles, and after
+  // two loads of each bank wait on one tag and wake together. The figure is the lowest of the three.
   task automatic test_workload();
     longint first_issues;
     longint first_cycle;
     real rate;
+    real rate_after_hold;
+    real rate_after_wait;
+    logic [7:0] tag;
     watchdog_cycles = 20000;
     wake_noise = 1'b1;
     generator = 1;
@@ -1124,9 +1129,42 @@ module lis_tb;
     first_cycle = cycle;
     core_wait(2000);
     rate = real'(issues_seen - first_issues) / real'(cycle - first_cycle);
+
+    // load pipe 0 holds its results for four cycles, then carries on in order
+    foreach (agu_queue[0][i]) agu_queue[0][i].due = agu_queue[0][i].due + 4;
+    agu_last_due[0] = agu_last_due[0] + 4;
+    core_wait(300);
+    first_issues = issues_seen;
+    first_cycle = cycle;
+    core_wait(1000);
+    rate_after_hold = real'(issues_seen - first_issues) / real'(cycle - first_cycle);
+
+    // two loads of each bank on one tag
+    tag = new_pending_tag();
+    for (int group = 0; group < 2; group++) begin
+      lis_load loads[SLOTS];
+      for (int s = 0; s < SLOTS; s++) begin
+        loads[s] = tagged_load(tag);
+        loads[s].pc = workload_pc[s][group];
+        loads[s].base_arch = 5'(s);
+        loads[s].disp = '0;
+      end
+      void'(push_group(loads[0], loads[1], loads[2], loads[3]));
+    end
+    schedule_wake(tag, cycle + 40);
+    core_wait(340);
+    first_issues = issues_seen;
+    first_cycle = cycle;
+    core_wait(1000);
+    rate_after_wait = real'(issues_seen - first_issues) / real'(cycle - first_cycle);
+
     generator = 0;
     wake_noise = 1'b0;
     drain();
+    $display("note: loads a cycle %0.2f from a clean start, %0.2f after a hold of load pipe 0, %0.2f after a shared wait",
+             rate, rate_after_hold, rate_after_wait);
+    if (rate_after_hold < rate) rate = rate_after_hold;
+    if (rate_after_wait < rate) rate = rate_after_wait;
     $display("FIGURE loads_per_cycle %0.2f", rate);
     check_counters(1'b0);
   endtask
@@ -1267,8 +1305,8 @@ module lis_tb;
     tag_other = new_pending_tag();
     tag_full = new_pending_tag();
 
-    // waiting loads for banks 1 to 3
-    for (int g = 0; g < 6; g++) begin
+    // waiting loads for banks 1 to 3, as many as each takes above its floor
+    for (int g = 0; g < queue_depth - RESERVE_FLOOR; g++) begin
       lis_load loads[3];
       loads[0] = tagged_load(tag_other, 2, 0);
       loads[1] = tagged_load(tag_other, 0);
