@@ -14,7 +14,7 @@ package lis_model_pkg;
   localparam int TRAIN_VISIBLE_CYCLES = 4;
   localparam int RING_REPLY_CYCLES = 16;
   localparam int RING_HOLD_TAIL_CYCLES = 8;
-  localparam int RESERVE_FLOOR = 18;            // R
+  localparam int RESERVE_FLOOR = 21;            // R
   localparam int FIRST_INPUT_CYCLE = 3;         // E+3
   localparam int FIRST_CREDIT_CYCLE = 4;        // E+4 to E+9
   localparam int LAST_CREDIT_CYCLE = 9;

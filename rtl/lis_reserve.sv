@@ -1,6 +1,6 @@
 // Free-entry reserve for re-steers and the dispatch floor of each bank.
 module lis_reserve #(
-  parameter int FLOOR = 18   // free entries that dispatch leaves in a bank
+  parameter int FLOOR = 21   // free entries that dispatch leaves in a bank
 ) (
   input  logic        clk,
   input  logic        rst,
