@@ -35,6 +35,8 @@ LAYOUT_IMAGE := doc/images/layout_900.png
 SLOT_DEF := build/pnr/1_floorplan.def
 SLOT_LAYOUT := build/pnr/final.def
 HANDOFF_NAME := lis_900
+LEVEL_SETTINGS := flow/levels/lis_900.tcl
+CLOCK_GATE_COPIES := yes
 else ifeq ($(LEVEL),lis_900_spares)
 # Release 1.2's base: the grade again, with spare cells placed after the first global placement.
 BUILD_DIR := build/lis_900_spares

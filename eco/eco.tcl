@@ -142,7 +142,7 @@ foreach inst [$block getInsts] {
 # The logic stays as it was frozen: buffers and Vt change, but no pin is swapped and no cone rebuilt. Start cells
 # keep their width, so that none has to move, and cells that the frozen flow marked untouchable stay so.
 set setup_margin 25 ;# an aim of 5 ps read +6 ps in the repair and -9.6 ps once routed (run 041)
-set hold_margin 5 ;# as in the frozen flow
+set hold_margin 5 ;# under the frozen flow's 12 ps, since every hold buffer counts as a change
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_masters [$inst getName]] && ![$inst isDoNotTouch]} { lappend held $inst }

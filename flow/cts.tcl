@@ -187,8 +187,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] register-file clock pins share a net with registers"
 
 # TREE
-# Skew is bounded, since the port budgets count from the mean arrival and sign-off holds port registers within 30 ps
-# of it. The slew aim at SS keeps the clock pins well under the 60 ps limit at the typical corner.
+# Skew is bounded, since the port budgets count from the mean arrival and sign-off holds port registers within 5% of
+# the period of it (62.5 ps, and 55.55 ps for the grade). The slew aim at SS keeps the clock pins well under the 60 ps
+# limit at the typical corner.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -apply_ndr root_only \
   {*}[clock_tree_limits 25 55]
