@@ -62,7 +62,7 @@ bypass cells of the final RTL), so
 we set 24, the edge of the range. The planned size is therefore corrected to
 66,000 standard cells, the count at depth 24; the estimate of 50,000 is missed
 by 31%, and no function was cut to reach it. The payload organization below
-serves at most 32 entries, and the reserve rule sets a least depth of 20 (see
+serves at most 32 entries, and the reserve rule sets a least depth of 23 (see
 Reserve).
 
 The table gives the size by unit. It comes from a synthesis at depth 24 that
@@ -277,23 +277,23 @@ Window of a load in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We fix the load pipe latency ``L``, from ``iss_`` to ``agu_``, at 3 cycles. A
-non-replay load selected in cycle ``s`` is counted against the other banks from
-``s`` on.
+non-replay load selected in cycle ``s`` is in the registered count ``N[c]`` of
+every other bank from cycle ``s+1`` to ``s+6``, and drops out at the end of
+``s+6``.
 
 =========== ==================================================
 cycle       step
 =========== ==================================================
-s           select, counted from here
+s           select
+s+1         first cycle in ``N[c]``
 s+2         on ``iss_``
 s+2+L = s+5 AGU result on ``agu_``, registered
-s+6         result taken, re-steer inserted, count released
+s+6         result taken, re-steer inserted, last cycle in ``N[c]``
 =========== ==================================================
 
 A load is therefore counted in ``L + 3`` = 6 cycles. Each of the three other
-banks selects at most one load a cycle, so the most loads that can be counted
-against one bank is
-
-    R = 3 (L + 3) = 18.
+banks selects at most one load a cycle, so at ``L`` = 3 at most
+``3 (L + 3)`` = 18 loads are counted against one bank.
 
 Rules
 ~~~~~
@@ -310,12 +310,24 @@ it.
   ready replay is always the age pick, because re-steers are inserted as
   oldest, so the rule is applied after the pick.
 - Dispatch inserts at most ``min(2, F[c] - R, F[c] - N[c] - 3)`` loads into bank
-  ``c`` in a cycle, with ``R`` = 18. The first term keeps the floor, so that a
-  bank full of waiting loads does not stop the others. The second keeps the
-  reserve when the load pipe is slower than ``L`` = 3, where ``N[c]`` can exceed
-  18. At ``L`` = 3 it never binds.
+  ``c`` in a cycle, with the floor ``R`` = 21.
 - The direct issue of a re-steer uses no entry, so reserving one entry for
   every load in flight is conservative.
+
+The floor is the most room that the issue rule can ask of a bank at ``L`` =
+3, ``R = 3 (L + 3) + 3 = 3 (L + 4)``. Dispatch therefore never fills a bank
+beyond the point at which the bank would hold back the other banks' issues,
+and a bank full of waiting loads leaves the others at full rate. A bank that
+holds more ready loads than the floor allows, after a load pipe has held its
+results or after several loads have woken together, receives no dispatch
+insert until it has drained to the floor, so every bank returns to full
+rate. With a lower floor, dispatch can refill a
+bank as fast as it drains, and the issue rule then stops every bank in each
+cycle in which ``N[c]`` reaches 18.
+
+The third term keeps the reserve when the load pipe is slower than ``L`` = 3,
+where ``N[c]`` can exceed 18. At ``L`` = 3 it never binds, since there
+``F[c] - N[c] - 3 >= F[c] - R``.
 
 Least depth
 ~~~~~~~~~~~
@@ -327,35 +339,31 @@ at the end of ``c+1``. The registered free count of cycle ``c+1`` still shows
 that entry as taken, so dispatch sees one entry in use when it inserts the
 next load. The insert then needs
 
-    QUEUE_DEPTH - 1 - 1 >= R, that is QUEUE_DEPTH >= R + 2 = 20.
+    QUEUE_DEPTH - 1 - 1 >= R, that is QUEUE_DEPTH >= R + 2 = 23.
 
-At depth 19 a bank can take a load only every other cycle, and the block falls
-to two loads a cycle. So 20 is the least depth at which 3.5 loads a cycle hold
-at ``L`` = 3, and there the block sustains four. The rule gives the least
-depth for any latency as ``3 L + 11``.
+At depth 22 a bank can take a load only every other cycle, and the block falls
+to two loads a cycle. So 23 is the least depth at which 3.5 loads a cycle hold
+at ``L`` = 3, and there the block sustains four. With the floor at
+``3 (L + 4)``, the least depth for any latency is ``3 L + 14``.
 
 =============== ==== ==== ==== ====
-``L`` (cycles)  3    4    5    7
-least depth     20   23   26   32
+``L`` (cycles)  3    4    5    6
+least depth     23   26   29   32
 =============== ==== ==== ==== ====
 
-With banks drawn at random, a bank's arrivals come in bursts and it needs some
-entries beyond this bound. The accepted range begins at 24, four above it, and
-``+test=workload`` measures the rate at the chosen depth. The bound also shows
-what the reserve costs. At depth 24 a bank holds at most 6 dispatched loads
-that wait for their base, and at 32 it holds 14. Loads that wait long on their
-producers thus fill the queue early, which does not touch the throughput target
-but bounds the block's reach on dependent loads.
+The accepted range begins at 24, one above the bound at ``L`` = 3.
+``+test=workload`` measures the rate at the chosen depth from a clean start,
+after load pipe 0 has held its results for four cycles, and after two loads
+of each bank have waited on one tag, and reports the lowest of the three.
 
-A load pipe slower than 3 cycles stays correct. The static floor stays as it
-is, the dynamic rule holds issues back, and throughput falls (R6).
+The floor also bounds the block's reach on dependent loads. At depth 24 a bank
+holds at most ``QUEUE_DEPTH - R`` = 3 dispatched loads that wait for their
+base, at 32 it would hold 11. Further loads for that bank wait in the
+dispatch buffer, where loads for the other banks pass them. This does not
+touch the throughput target, which is set on independent loads.
 
-A bank held at its floor by waiting loads has 18 free entries. The other
-banks then issue while ``N[c] + 3 <= 18``, so they are slowed to about 15 of
-every 18 cycles while that bank stays full, and never stopped. A floor of
-``3 (L + 4)`` = 21 would keep them at full rate, but at depth 24 it leaves a
-bank only 3 entries for waiting loads, and it measured 3.51 to 3.56 loads a
-cycle with banks drawn at random. We keep 18.
+A load pipe slower than 3 cycles stays correct. The floor stays as it is, the
+third term and the issue rule hold issues back, and throughput falls (R6).
 
 Order
 -----
@@ -373,7 +381,7 @@ Each bank selects the oldest of its ready entries by its age matrix.
   fills what remains with its oldest loads for the bank.
 
 The dispatch ranking of each bank is computed from registered state, in
-parallel with the re-steer crossing. The number of re-steers then only masks
+parallel with the re-steer crossing. The number of inserted re-steers then only masks
 the first, the second or both dispatch inserts, so the late crossing meets one
 gate at the end of the insert path.
 
@@ -1294,7 +1302,7 @@ flip-flops         11,425            the same synthesis
 outline            die 323.62 x      fixed at RTL freeze
                    81.00 um, core
                    321.46 x 78.84 um
-``R``              18                the RTL's dispatch floor
+``R``              21                the RTL's dispatch floor
 scan chains        7 of 1,615 to     placement ``place-depth24``
                    1,618 flops, 1 of
                    102
