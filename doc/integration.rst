@@ -57,7 +57,11 @@ clock        pin      ``func``         ``shift``        notes
 ``core_clk`` north,   1.25 ns (800     10 ns            setup uncertainty 40 ps,
              middle   MHz)                              hold 8 ps
 ``ring_clk`` west     10 ns (100 MHz)  10 ns            asynchronous to
-                                                        ``core_clk`` in both modes
+                                                        ``core_clk`` in both
+                                                        modes, may stop while
+                                                        the station holds no
+                                                        request and both resets
+                                                        are high
 ============ ======== ================ ================ ==========================
 
 - The port budgets below count from the mean clock arrival at the block's port
@@ -111,8 +115,12 @@ south      agu\_  384   in     arrival by 440 ps
 south      iss\_  344   out    valid at 550 ps, so the receiver has 700 ps
 west       ring   100   in/out arrival by 4.5 ns, output valid at 4.5 ns
                                (45% of the 10 ns period each way)
-east       scan   18    in/out timed in ``shift`` only, input delay 4 ns,
-                               output delay 6 ns
+east       scan   18    in/out in ``func`` ``scan_in[6:0]`` and
+                               ``scan_out[6:0]`` have the budgets of ``dsp_``
+                               and ``crd_``, and ``scan_in[7]`` and
+                               ``scan_out[7]`` those of the ring. In ``shift``
+                               the input delay is 4 ns and the output delay
+                               6 ns.
 ========== ====== ===== ====== ================================================
 
 Every output comes straight from a register. Inputs are taken on registers

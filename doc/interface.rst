@@ -43,6 +43,9 @@ scan_in    in     [7:0] scan chain inputs (chains 0 to 6 on ``core_clk``, 7 on `
 scan_out   out    [7:0] scan chain outputs (0 in the RTL, driven by the chains after scan insertion)
 ========== ====== ==========================================================
 
+``ring_clk`` may stop while the station holds no request and both resets are
+high.
+
 Dispatch (north edge)
 ---------------------
 
@@ -186,7 +189,7 @@ so stations are addressed relatively:
 - Replies (kind 2 and 3) are forwarded unchanged in the next cycle.
 - A request for this station is carried to the CSRs in the core domain and
   its reply leaves on ``ring_out_`` with station 0, the request's address, and
-  the read data (a read) or the written data (a write). A forwarded message
+  the read data (a read) or the request's data (a write). A forwarded message
   always has priority, and a reply waits in the station for the first cycle
   in which nothing is forwarded.
 - The ring carries one request at a time. The master sends the next request
@@ -228,14 +231,15 @@ address name         kind reset     meaning
 0x15    RESTEERED    r    0         AGU results that re-steered a load
 0x16    TRAINDROP    r    0         stride-table updates dropped by the two-a-cycle limit or a collision
 0x17    BUFFULL      r    0         cycles in which the dispatch buffer held 24 loads
-0x18    RESSTALL     r    0         cycles in which the reserve rule held back a ready load in some bank
+0x18    RESSTALL     r    0         cycles in which the reserve rule held back the age pick of some bank, also where a re-steer was issued there directly instead
 ======= ============ ==== ========= =========================================
 
-Counters count every core cycle, 32 bits, wrapping. A read of a counter returns
-its snapshot, so all counters read after one SNAPSHOT write belong to the same
-cycle. A SNAPSHOT write captures each counter's value before that cycle's
-events; with clear, the counter restarts at that cycle's events, so no event is
-lost.
+Counters count every core cycle, 32 bits, wrapping. A counter counts each event
+a fixed number of core cycles, at most four, after the event is on its port. A
+read of a counter returns its snapshot, so all counters read after one SNAPSHOT
+write belong to the same cycle. A SNAPSHOT write captures each counter's value
+before that cycle's events; with clear, the counter restarts at that cycle's
+events, so no event is lost.
 
 BASE_OFF is release 1.2's change and exists only in the patched design
 ``lis_900_eco``. In ``lis``, ``lis_eco``, ``lis_900`` and ``lis_900_spares``
@@ -258,6 +262,9 @@ Here a load is before the request when its core cycle ends at or before the
 ``ring_clk`` edge that samples the request on ``ring_in_``, and after the
 reply when its core cycle begins at or after the ``ring_clk`` edge that ends
 the reply's cycle on ``ring_out_``.
+
+A THRESHOLD write reaches the bank choice in the same way, from one dispatch
+cycle within the same bound.
 
 Prediction
 ----------
@@ -309,6 +316,9 @@ Training uses each AGU result whose ``replay`` bit is 0, while PREDICT_EN is 1:
   one PC in flight all read the same entry, so each predicts last + stride
   from the last trained instance. Predictor accuracy is not a target.
 
+PREDICT_EN acts on training within the bound of a CTRL write (see Registers),
+with AGU results on ``agu_`` in place of loads on ``dsp_``.
+
 Timing of one load
 ------------------
 
@@ -336,8 +346,12 @@ Ordering and arbitration
   directly in the next cycle's select, ahead of the age pick. The others are
   inserted as older than every entry of the bank, lowest port first, and are
   ready.
-- A bank takes at most two inserts a cycle. Re-steers are inserted first, and
-  dispatch fills what remains with its oldest loads for that bank.
+- While re-steers for a bank arrive in every cycle, the bank issues only
+  re-steers, and its other ready loads wait until that stream has ended and the
+  inserted re-steers have issued. Nothing else bounds this wait.
+- A bank takes at most two inserts a cycle, and a re-steer issued directly
+  takes none of them. Re-steers are inserted first, and dispatch fills what
+  remains with its oldest loads for that bank.
 - Loads enter a bank in dispatch order (by group, then by slot). A load that
   cannot enter waits in the dispatch buffer, and no younger load for the same
   bank enters ahead of it.
@@ -358,6 +372,11 @@ Resets
 
 Each reset is synchronized into its own domain by two flip-flops, and acts
 synchronously there. With ``test_mode`` at 1 the synchronizers are bypassed.
+
+Let ``A`` be the first rising edge of a domain's clock at which the first stage
+of its reset synchronizer samples the reset port low. The domain is in reset
+from edge ``A+3``. Its outputs are 0 from cycle ``A+4``, and it ignores its
+inputs from cycle ``A+3``.
 
 Let ``E`` be the first rising edge of ``core_clk`` at which the first stage
 of the core reset synchronizer samples ``core_rst_n`` high.
@@ -388,11 +407,17 @@ of the core reset synchronizer samples ``core_rst_n`` high.
   From cycle ``F+3`` it takes messages.
 - The station sees the core reset through a two-flop synchronizer on the
   core domain's synchronized reset. A request for this station that arrives
-  while that synchronizer shows the reset gets an error reply, so the error
-  window ends up to three ``ring_clk`` cycles after the core domain leaves
-  reset at edge ``E+3``. A request still held by the register side when the
-  core reset arrives is answered with an error and makes no write, unless its
-  acknowledge had already been sent.
+  while that synchronizer shows the reset gets an error reply. The error window
+  begins at most 4 ``core_clk`` cycles plus 4 ``ring_clk`` cycles after
+  ``core_rst_n`` falls, and ends up to three ``ring_clk`` cycles after the core
+  domain leaves reset at edge ``E+3``. A request still held by the register
+  side when the core reset arrives is answered with an error and makes no
+  write, unless its acknowledge had already been sent.
+
+With ``test_mode`` at 1, ``A+3`` is the first edge of the domain's clock that
+samples its reset port low, ``E+3`` the first ``core_clk`` edge that samples
+``core_rst_n`` high, and ``F+3`` the first ``ring_clk`` edge that samples
+``ring_rst_n`` high. The cycles above then hold as written.
 
 Requests that meet
 ------------------

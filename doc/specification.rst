@@ -773,8 +773,37 @@ RTL is written.
   re-steers into one bank in a cycle at the reserve limit, and eight inserts in
   one cycle.
 
-No run of the models is recorded yet. What they find, and what their writing
-decides, will be entered here.
+The runs are recorded with the models, which are cut down to a few entries a
+bank, a few loads in a run and a load pipe of 1 cycle. At these sizes ``make
+model`` finds no error, and each copy in ``make model-faults`` that breaks one
+rule gives its counterexample. Writing and running the models fixed these
+rules:
+
+- A non-replay issue goes ahead only while every other bank ``c`` has
+  ``F[c] >= N[c] + 3`` on the registered counts, where the 3 covers the other
+  banks' selects of the same cycle. Without the reserve, a re-steer finds its
+  bank full and is dropped.
+- Dispatch leaves every bank at least 3 free entries above its reserve, the 3
+  of the issue rule. With 0 or 2, two banks fill with dispatched loads until
+  neither may select, which is the deadlock of R2.
+- Re-steer inserts and replays check nothing.
+- Without the pending-credit counter, due credits beyond one return are lost
+  (R3).
+- A load in its insert cycle must compare that cycle's tags one cycle later.
+  Without that compare a broadcast in the insert cycle is missed and the load
+  never becomes ready.
+- The inserts of a cycle rank buffered loads ahead of loads from the dispatch
+  pipe, or a load enters its bank ahead of an older one (R4).
+- Eight inserts in one cycle do occur. In a planned run at depth 5 with a pool
+  of 11, two loads for each bank wait in the buffer while three earlier loads
+  are in flight, and all eight enter in the cycle after the last of those
+  results is taken.
+
+Two points stay open. Runs with an issue margin of 2, or with dispatch leaving 3
+free entries above zero instead of above the reserve, stopped unfinished
+without a counterexample. They show neither that the rules above are needed
+nor that the weaker ones are safe. The free runs never reach eight inserts in
+one cycle, because their pool and load count are too small.
 
 Floorplan
 ---------
@@ -1032,7 +1061,7 @@ of the period. The constraints round each budget up to 0.1 ps.
 ports     dir    share of period   at 1.111 ns   left inside the block
 ========= ====== ================= ============= ============================
 ``dsp_``  in     arrives at 48%    533.3 ps      537.7 ps to the input flops
-``wku_``  in     arrives at 40%    444.4 ps      666.6 ps to the ready flops
+``wku_``  in     arrives at 40%    444.4 ps      626.6 ps to the ready flops
 ``agu_``  in     arrives at 35.2%  391.1 ps      679.9 ps to the AGU flops
 ``crd_``  out    output delay 56%  622.2 ps      448.8 ps from clock to pin
 ``iss_``  out    output delay 56%  622.2 ps      448.8 ps from clock to pin
