@@ -47,7 +47,7 @@ Findings
      - serious
      - Replays always issue. A bank reserves only for other banks' non-replay
        loads, with this cycle's retirements counted. Dispatch keeps a floor
-       of ``R`` = 18 free entries in each bank.
+       of ``R`` = 21 free entries in each bank.
      - ``make model`` (pipeline, deadlock and lost re-steer),
        ``+test=reserve``
      - ``make model`` passes, its copies with the floor at 0 or 2 deadlock; ``+test=reserve`` passes
@@ -82,10 +82,11 @@ Findings
        about 24 free entries, and throughput falls to about 3.3 loads a
        cycle.
      - moderate
-     - The reserve of R2. ``L`` is fixed at 3, which gives ``R`` = 18 and a
-       least depth of 20.
-     - ``+test=workload`` at the chosen depth and ``L`` = 3
-     - 4.00 loads a cycle at depth 24
+     - The reserve of R2. ``L`` is fixed at 3, which gives ``R`` = 21 and a
+       least depth of 23.
+     - ``+test=workload`` at the chosen depth and ``L`` = 3, from a clean
+       start, after a hold of one load pipe and after a shared wait
+     - 4.00 loads a cycle at depth 24 in all three (run 057)
    * - R7
      - The stride-table rows are unknown after reset, so the first hit, every
        insert enable and every ``iss_`` valid go unknown in four-state
