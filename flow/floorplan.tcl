@@ -392,5 +392,30 @@ foreach term [$block getBTerms] {
   if {$edge ne $wanted} { error "port $name is on the $edge edge, not the $wanted" }
 }
 
+# DISPATCH INPUT REGISTERS
+# Dispatch slot s enters above channel s, where the macros leave no rows under its pins. Left free, the placer put
+# many input registers at the top of the bank columns beside the stride row, and their wires crossed the macros on
+# M6, the only horizontal layer there, until global routing overflowed (run 058). Each slot's input registers are
+# held in its channel with the read logic, so that their wires run down the channel.
+set held 0
+foreach term [$block getBTerms] {
+  if {![string match dsp_* [$term getName]]} continue
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  # A pin at a channel's edge can stand a pin's width beyond it.
+  set group NULL
+  foreach channel $channels replica {0 1 2 3} {
+    lassign $channel west_x east_x
+    if {$x >= $west_x - 0.1 && $x <= $east_x + 0.1} { set group [$block findGroup stride_read_$replica] }
+  }
+  if {$group eq "NULL"} { error "floorplan: port [$term getName] at x $x stands above no stride-table channel" }
+  foreach load [[$term getNet] getITerms] {
+    if {[[$load getMTerm] getName] ne "D"} continue
+    $group addInst [$load getInst]
+    incr held
+  }
+}
+puts "floorplan: $held dispatch input registers held in the channels under their pins"
+
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

@@ -55,7 +55,26 @@ read_constraints
 check_constraints $reports_dir/place_check_setup.rpt
 
 # PORT BUFFERS
+# A port buffer joins the channel group of the register that it feeds, so that it stays under its pin.
 buffer_ports -buffer_cell $buffer_cell
+set block [ord::get_db_block]
+set grouped 0
+foreach term [$block getBTerms] {
+  if {![string match dsp_* [$term getName]]} continue
+  foreach load [[$term getNet] getITerms] {
+    set buffer [$load getInst]
+    foreach output [$buffer getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach reader [[$output getNet] getITerms] {
+        set group [[$reader getInst] getGroup]
+        if {$group eq "NULL" || [$buffer getGroup] ne "NULL"} continue
+        $group addInst $buffer
+        incr grouped
+      }
+    }
+  }
+}
+puts "place: $grouped port buffers joined the channel of their register"
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

@@ -49,6 +49,25 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
 }
 
+# OVER THE STRIDE ROW
+# The stride-table macros block M1 to M4, so wires that cross the row above them run on M6, and the macro grid's
+# via stacks take some of its tracks. The detailed router left M6 shorts at the row's west end where the global
+# route had filled every track there (run 058), so the global route counts a part of M6 over the row as taken.
+set stride_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $stride_macro} continue
+  set box [$inst getBBox]
+  if {![llength $stride_box]} { set stride_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  lassign $stride_box x0 y0 x1 y1
+  set stride_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set stride_margin [expr {round(2.0 * $dbu)}]
+set stride_m6_adjustment 0.3
+lassign $stride_box x0 y0 x1 y1
+set_global_routing_region_adjustment [list [expr {($x0 - $stride_margin) / double($dbu)}] [expr {$y0 / double($dbu)}] \
+  [expr {($x1 + $stride_margin) / double($dbu)}] [expr {$y1 / double($dbu)}]] -layer M6 -adjustment $stride_m6_adjustment
+
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -7,7 +7,7 @@ set db [ord::get_db]
 
 # SWAP
 # The scan flops have the plain flops' D, CLK and QN and add SE and SI, so each flop is rebuilt under its own name
-# with the same nets. SI stays open until the chains are stitched by location.
+# with the same nets and placement group. SI stays open until the chains are stitched by location.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped [dict create]
 foreach inst [$block getInsts] {
@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} { $group addInst $scan_inst }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
   }
