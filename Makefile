@@ -15,15 +15,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 # the same RTL on the updated kit in a folder of its own: make LEVEL=lis_900 TARGET. The grade reaches every tool
 # through LIS_GRADE, and the updated kit through FLOW_KIT.
 LEVEL ?= lis
-# The grade's floorplan takes die, rows, macros and pins from release 1.0's (SLOT_DEF), and its sign-off holds the
-# pins to release 1.0's routed layout (SLOT_LAYOUT). make signoff-900 builds both first.
+# Release 1.0 takes its macros and pins from the slot file written from its first floorplan (flow/lis_slot.def), so
+# that a new layout keeps them. The grade's floorplan takes die, rows, macros and pins from release 1.0's (SLOT_DEF),
+# and its sign-off holds the pins to release 1.0's routed layout (SLOT_LAYOUT). make signoff-900 builds both first.
 ifeq ($(LEVEL),lis)
 BUILD_DIR := build
 export LIS_GRADE := 800
 export FLOW_KIT :=
 LEVEL_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 LAYOUT_IMAGE := doc/images/layout.png
-SLOT_DEF :=
+SLOT_DEF := flow/lis_slot.def
 SLOT_LAYOUT :=
 HANDOFF_NAME := frozen
 else ifeq ($(LEVEL),lis_900)

@@ -27,7 +27,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SLOT
-# A speed grade drops into the slot of release 1.0, whose floorplan DEF FLOW_SLOT names: its macros and pins are
+# Every level keeps the slot of release 1.0, whose macros and pins the DEF that FLOW_SLOT names gives: release 1.0
+# itself from the slot file written from its first floorplan, a speed grade from release 1.0's floorplan. They are
 # placed exactly as they stand there. The DEF is read as text, since its cells and nets are another netlist's.
 set slot_def [expr {[info exists ::env(FLOW_SLOT)] ? $::env(FLOW_SLOT) : ""}]
 if {$slot_def ne ""} {
@@ -273,8 +274,9 @@ foreach master $tie_masters {
 }
 
 # PINS
-# Bus bits are grouped by slot or port: bit i of a bus of width w over n slots belongs to slot i / (w / n). A grade
-# keeps the pins and the macros' orientation of its slot, so the placement of both is skipped there.
+# Bus bits are grouped by slot or port: bit i of a bus of width w over n slots belongs to slot i / (w / n). A level
+# that keeps the pins and the macros' orientation of a slot skips the placement of both. The slot file of release
+# 1.0 was written from the floorplan that this section placed (scripts/slot_def.py).
 if {$slot_def eq ""} {
   proc port_base {name} { regsub {\\?\[[0-9]+\\?\]$} $name {} }
   proc port_index {name} { expr {[regexp {\[([0-9]+)\\?\]$} $name -> index] ? $index : 0} }
