@@ -1358,3 +1358,10 @@ synthesizes to 65,602 cells with two SLVT majority cells and no nine-input
 cell, so the estimated ECO changes are 2, against the limit of 5% of instances
 (run 038). A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded in the run records.
+
+One such change followed. The reserve's dispatch floor is 21 since commit
+ddeb430, because the workload's runs after a hold of a load pipe and after a
+shared wait fell to 3.43 loads a cycle with a floor of 18 (run 057). The
+outline, macros and pins stay as fixed here. Synthesis of the changed RTL
+gives 65,973 standard cells on the kit's cell list before the update, with
+no nine-input and no SLVT adder cell.
