@@ -197,7 +197,8 @@ Load-store unit
   issue order, with the issue word exactly as sent.
 - The block is sized for a latency of 3 cycles from ``iss_`` to ``agu_``. A
   longer or varying latency is correct but lowers throughput, and a latency
-  under 1 cycle is not allowed.
+  under 1 cycle is not allowed. Once the latency is back at 3 cycles, the
+  block is back at four loads a cycle (run 057).
 - A load-queue index stays allocated until the load's last AGU result has
   returned. A re-steered load returns two, and a squashed load still returns
   its results.
