@@ -47,3 +47,11 @@ reason = "the request and acknowledge levels of the four-phase handshake and the
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data", "u_csr.reply_error", "u_csr.reply_data"]
 reason = "request and reply words are held stable while their level is high and are taken only after the synchronized level"
+
+# EXTRA BENCH
+# Fills each bank from both ends with waiting loads and re-steers, which the dispatch floor keeps the main bench's
+# streams from doing.
+[[extra_bench]]
+top = "lis_fill_tb"
+files = ["model/lis_model.sv", "tb/lis_fill_tb.sv"]
+plusargs = ["+seed=1"]
