@@ -831,6 +831,19 @@ module lis_fill_tb;
     for (int k = 0; k < 8; k++) random_stream(random_below(BANKS));
     shifting_streams(300);
 
+    // short load pipe
+    // The load pipes answer after one cycle, the least that the interface allows. A load then counts against the
+    // other banks' reserve for four cycles instead of six, so re-steers fill a bank two entries deeper than at three.
+    agu_latency = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      bottom_then_top(b, 0, queue_depth - 4, 1'b0, 2, 30);
+      bottom_then_top(b, queue_depth - RESERVE_FLOOR, queue_depth - 7, 1'b0, 2, 30);
+      top_then_middle(b, queue_depth - RESERVE_FLOOR, 10, 4, 30);
+      top_then_middle(b, 2, 10, 4, 40);
+      repeat (3) random_stream(b);
+    end
+    agu_latency = 3;
+
     check_counters();
     $display("note: most inserted re-steers not yet issued, banks 0 to 3: %0d %0d %0d %0d", most_waiting[0],
              most_waiting[1], most_waiting[2], most_waiting[3]);
