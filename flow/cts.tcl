@@ -118,6 +118,22 @@ if {$split_clock_gates} {
       $gate setPlacementStatus PLACED
     }
   }
+
+  # A gate whose registers all lie in one placement group joins it, since the legalization below would otherwise push
+  # it out of their region. The dispatch input gates had landed below the stride macros, 20 um south of their
+  # registers in the channel, and clocked them 145 ps after the mean arrival on the routed grade.
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+    set groups [lsort -unique [lmap term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$term isOutputSignal]} continue
+      [$term getInst] getGroup
+    }]]
+    if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} continue
+    [lindex $groups 0] addInst $inst
+    incr joined
+  }
+  puts "cts: $joined clock gates joined the placement group of their registers"
   puts "cts: $copies clock gate copies"
   global_connect
   detailed_placement
@@ -193,6 +209,41 @@ puts "cts: [llength $macro_clock_pins] register-file clock pins share a net with
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -apply_ndr root_only \
   {*}[clock_tree_limits 25 55]
+
+# GATED BRANCHES IN A GROUP
+# The buffers below a gate that joined a placement group join it too, and each moves to the middle of its loads,
+# leaves first. The tree builder had put them at the channel's south end, so the branch of a dispatch slot ran out of
+# its channel and back, and its registers arrived 71 ps after the mean on the routed grade.
+set grouped_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} continue
+  set group [$inst getGroup]
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      if {[$term isOutputSignal] || ![string match BUF* [[$load getMaster] getName]]} continue
+      if {[$load getGroup] eq "NULL"} { $group addInst $load }
+      lappend grouped_buffers $load
+      lappend nets [[$load findITerm Y] getNet]
+    }
+  }
+}
+foreach buffer [lreverse $grouped_buffers] {
+  set x 0
+  set y 0
+  set loads 0
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    set box [[$term getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads} { $buffer setLocation [expr {$x / $loads}] [expr {$y / $loads}] }
+}
+puts "cts: [llength $grouped_buffers] clock buffers joined the placement group of their gate"
 
 foreach pair $macro_clock_pins {
   lassign $pair term net

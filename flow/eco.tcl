@@ -112,21 +112,22 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
 
 # SLEW AFTER ROUTING
 # The router can lead a net far around a crowded channel, past the slew limit that its global route met: a scan
-# connection of the base with spare cells ran about 150 um for 42 um and reached 390 ps at SS (run 052). The buffer
-# or inverter that drives such a net is sized up two steps, and the nets of the sized cells are routed again.
+# connection of the base with spare cells ran about 150 um for 42 um and reached 390 ps at SS (run 052). The buffer,
+# inverter or scan flip-flop that drives such a net is sized up two steps, and the nets of the sized cells are routed
+# again. The scan enable tree is dont_touch, so a buffer of it leaves that state only for its swap.
 set slew_misses [sta::max_slew_violation_count]
 puts $summary "pins over their slew limit after routing: $slew_misses"
 if {$slew_misses} {
   set block [ord::get_db_block]
-  set sizes {BUF {2 4 6f 8 12f 16f} INV {1 2 3 4 6 8}}
+  set sizes {BUF {2 4 6f 8 12f 16f} INV {1 2 3 4 6 8} SDFH {1 2 3 4} SDFL {1 2 3 4}}
   with_output_to_variable text { report_check_types -max_slew -violators }
   set resized [dict create]
   foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
     if {![llength $driver]} continue
     set inst [$block findInst [get_full_name [$driver instance]]]
-    if {![regexp {^(BUF|INV)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size vt]} {
-      puts $summary "slew: [get_full_name $pin_name] is driven by [[$inst getMaster] getName], left as it is"
+    if {![regexp {^(BUF|INV|SDFH|SDFL)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size vt]} {
+      puts $summary "slew: $pin_name is driven by [[$inst getMaster] getName], left as it is"
       continue
     }
     set steps [dict get $sizes $kind]
@@ -138,7 +139,10 @@ if {$slew_misses} {
   dict for {name change} $resized {
     lassign $change inst master
     puts $summary "slew: $name [[$inst getMaster] getName] -> $master"
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
   }
   detailed_placement
   check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
