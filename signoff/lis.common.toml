@@ -1,3 +1,7 @@
+# TIME-OUTS
+# The timing audit of a whole run traces every port on its own, about an hour at SS on this block.
+patience = 5
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
