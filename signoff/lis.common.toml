@@ -1,6 +1,7 @@
 # TIME-OUTS
-# The timing audit of a whole run traces every port on its own, about an hour at SS on this block.
-patience = 5
+# The timing audit of a whole run traces every port on its own before and after the exceptions, which takes about 85
+# minutes at SS on this block, and longer while layouts run beside it.
+patience = 10
 
 # MACROS
 [[macro]]
