@@ -238,13 +238,19 @@ define timed_inputs
 	@printf '%s\n' $(GATE_MODELS) $(TIMED_NETLIST) tb/scan_shift_tb.sv > $(TIMED_DIR)/shift.f
 endef
 
-# $(call timed_sim,RUN,CORNER,DELAYS,SDF): RUN.log and RUN.tchk hold the run and its violations. The wires into
-# the output ports are counted from the SDF, since the simulator leaves exactly those out, and so is the most
-# negative delay, which the simulator sets to zero.
-timed_sim = rc=0; $(SIM) sim -f $(TIMED_DIR)/shift.f --top lis_scan_tb $(TIMED_SIM_FLAGS) +incdir+$(TIMED_DIR) \
-  -sdf $(3):lis_scan_tb.dut=$(4) -tchk_report $(1).tchk > $(1).log 2>&1 || rc=$$?; \
-  tclsh tools/timed_shift.tcl $(2) $(1).log $(1).tchk $$rc $$(grep -c -E '^ *\(INTERCONNECT [^ ]+ [^/ ]+ \(' $(4)) \
-    $$(grep -E '^ *\((IOPATH|INTERCONNECT) ' $(4) | grep -o -E '\(-[0-9.]+' | tr -d '(-' | sort -g | tail -n 1)
+# $(call timed_sim,RUN,CORNER,DELAYS,SDF): RUN.log and RUN.tchk hold the run and its violations. The simulator
+# sets a negative delay to zero, so the SDF's negative gate delays first move onto the wires before them
+# (RUN.absorbed.sdf), and the most negative delay left is counted from that file. The wires into the output ports
+# are counted too, since the simulator leaves exactly those out.
+timed_sim = rc=0; tclsh scripts/sdf_absorb.tcl $(4) $(1).absorbed.sdf > $(1).absorb.log 2>&1 || rc=$$?; \
+  if [ $$rc = 0 ]; then \
+    $(SIM) sim -f $(TIMED_DIR)/shift.f --top lis_scan_tb $(TIMED_SIM_FLAGS) +incdir+$(TIMED_DIR) \
+      -sdf $(3):lis_scan_tb.dut=$(1).absorbed.sdf -tchk_report $(1).tchk > $(1).log 2>&1 || rc=$$?; \
+  else cat $(1).absorb.log > $(1).log; fi; \
+  tclsh tools/timed_shift.tcl $(2) $(1).log $(1).tchk $$rc \
+    $$(grep -c -E '^ *\(INTERCONNECT [^ ]+ [^/ ]+ \(' $(1).absorbed.sdf) \
+    $$(grep -E '^ *\((IOPATH|INTERCONNECT) ' $(1).absorbed.sdf | grep -o -E '\(-[0-9.]+' | tr -d '(-' | sort -g \
+      | tail -n 1)
 
 scan-shift-timed: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v \
   $(TIMED_SDF_DIR)/lis_SS_shift.sdf $(TIMED_SDF_DIR)/lis_FF_shift.sdf
@@ -261,8 +267,8 @@ scan-shift-timed: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_SL.v \
 #   clock_late   1 ns more into its clock pin at FF, so it takes its neighbour's new bit and the chain loses one
 #   scan_in_late 9.95 ns more into its scan input at SS, past the next edge, so the chain gains one
 #   hold_limit   a 1 ns hold limit on its scan input at FF, which the timing check must catch
-# Three more carry an instance that matches no cell, a construct that does not parse and a delay of -5 ps, and the
-# last has no SDF.
+# Three more carry an instance that matches no cell, a construct that does not parse and a delay of -500 ps, longer
+# than any wire that could take it, and the last has no SDF.
 # $(call timed_must_fail,NAME,CORNER,DELAYS,SDF,PATTERN)
 timed_must_fail = if ( $(call timed_sim,$(TIMED_SELFTEST_DIR)/$(1),$(2),$(3),$(4)) ) \
     > $(TIMED_SELFTEST_DIR)/$(1).out 2>&1; then echo "$@: $(1) passed"; exit 1; \
@@ -298,9 +304,9 @@ scan-shift-timed-selftest: $(SCAN_DIR)/cells/asap7_L.v $(SCAN_DIR)/cells/asap7_S
 	@sed '0,/^ *(INTERCONNECT /s/(INTERCONNECT /(INTERCONNECTS /' $(TIMED_SDF_DIR)/lis_SS_shift.sdf \
 	  > $(TIMED_SELFTEST_DIR)/unparsed.sdf
 	@$(call timed_must_fail,unparsed,SS,max,$(TIMED_SELFTEST_DIR)/unparsed.sdf,constructs skipped: 1)
-	@sed '0,/(IOPATH A Y ([0-9.]*::/s/(IOPATH A Y ([0-9.]*::/(IOPATH A Y (-5.000::/' $(TIMED_SDF_DIR)/lis_FF_shift.sdf \
+	@sed '0,/(IOPATH A Y ([0-9.]*::/s/(IOPATH A Y ([0-9.]*::/(IOPATH A Y (-500.000::/' $(TIMED_SDF_DIR)/lis_FF_shift.sdf \
 	  > $(TIMED_SELFTEST_DIR)/negative.sdf
-	@$(call timed_must_fail,negative,FF,min,$(TIMED_SELFTEST_DIR)/negative.sdf,the most negative -5.000 ps)
+	@$(call timed_must_fail,negative,FF,min,$(TIMED_SELFTEST_DIR)/negative.sdf,the most negative -500.000 ps)
 	@rm -f $(TIMED_SELFTEST_DIR)/*.sdf
 	@$(call scan_must_fail,timed_missing,$(MAKE) --no-print-directory scan-shift-timed \
 	  TIMED_SDF_DIR=$(TIMED_SELFTEST_DIR)/missing,missing/lis_SS_shift.sdf)
