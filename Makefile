@@ -95,12 +95,13 @@ DONT_USE_CELLS += DHL* DLL*
 
 # INPUT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings. The stamp is rewritten only when the hash
-# changes, so a stage is redone when its inputs' content changes, whatever their dates.
+# changes, so a stage is redone when its inputs' content changes, whatever their dates. Each make writes its own
+# scratch copy, since two levels built side by side check the shared kit's stamp at the same time.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 SYNTH_DIR := $(BUILD_DIR)/synth
