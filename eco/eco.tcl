@@ -153,24 +153,28 @@ repair_keeping_logic $setup_margin $hold_margin $held
 # Start cells go back to their start places, since the slew repair moved some drivers. Those that keep their
 # width are locked, whatever their status, so that only new cells and cells sized wider find sites. The legalizer
 # had moved two clock cells by a site and two resized cells by 5 um.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set status [$inst getPlacementStatus]
-  if {![dict exists $start_masters $name] || $status in {LOCKED FIXED COVER NONE UNPLACED}} continue
-  if {[dict get $start_places $name] ne [$inst getLocation]} {
-    $inst setPlacementStatus PLACED
-    $inst setLocation {*}[dict get $start_places $name]
-    $inst setPlacementStatus $status
+proc legalize_keeping_start_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if {![dict exists $::start_masters $name] || $status in {LOCKED FIXED COVER NONE UNPLACED}} continue
+    if {[dict get $::start_places $name] ne [$inst getLocation]} {
+      $inst setPlacementStatus PLACED
+      $inst setLocation {*}[dict get $::start_places $name]
+      $inst setPlacementStatus $status
+    }
+    set start_width [[[ord::get_db] findMaster [dict get $::start_masters $name]] getWidth]
+    if {$start_width != [[$inst getMaster] getWidth]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked [list $inst $status]
   }
-  set start_width [[[ord::get_db] findMaster [dict get $start_masters $name]] getWidth]
-  if {$start_width != [[$inst getMaster] getWidth]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked [list $inst $status]
+  detailed_placement
+  foreach pair $locked { [lindex $pair 0] setPlacementStatus [lindex $pair 1] }
+  check_placement -verbose -report_file_name $::reports_dir/eco_check_placement.rpt
 }
-detailed_placement
-foreach pair $locked { [lindex $pair 0] setPlacementStatus [lindex $pair 1] }
-check_placement -verbose -report_file_name $reports_dir/eco_check_placement.rpt
+
+legalize_keeping_start_cells
 
 # ROUTING
 # Only nets whose pins changed, or that reach a new, resized or moved cell, lose their wires and are routed again.
@@ -219,19 +223,72 @@ set wiring_faults [wiring_faults]
 
 # VIEWS
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_db $results_dir/final.odb
-write_def $results_dir/final.def
-set filler_masters {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match FILLER* [$master getName]]} { lappend filler_masters [$master getName] }
+proc write_views {} {
+  write_db $::results_dir/final.odb
+  write_def $::results_dir/final.def
+  set filler_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match FILLER* [$master getName]]} { lappend filler_masters [$master getName] }
+    }
   }
+  write_verilog -remove_cells $filler_masters $::results_dir/final.v
 }
-write_verilog -remove_cells $filler_masters $results_dir/final.v
+
+write_views
 
 # TIMING AFTER THE ECO
 extract_for_timing $extraction_rules
 report_slack $summary "after the ECO"
+
+# SLEW AFTER ROUTING
+# A chain of small buffers that the slew repair put on a long net can end on a wire that the router made longer than
+# the estimate: a BUFx2 before a BUFx10 reached 412 ps at SS on the rebuilt layout. A buffer or inverter that the ECO
+# added and that drives a pin over the limit is sized up two steps, and its nets are routed again. Start cells are
+# left as they are, since a wider start cell would move.
+set slew_misses [sta::max_slew_violation_count]
+puts $summary "pins over their slew limit after routing: $slew_misses"
+if {$slew_misses} {
+  set sizes {BUF {2 4 6f 8 12f 16f} INV {1 2 3 4 6 8}}
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set sized [dict create]
+  foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    if {![llength $driver]} continue
+    set inst [$block findInst [get_full_name [$driver instance]]]
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $start_masters [$inst getName]]
+        || ![regexp {^(BUF|INV)x([0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind size vt]} {
+      puts $summary "slew: $pin_name is driven by [$inst getName] ($master_name), left as it is"
+      continue
+    }
+    set steps [dict get $sizes $kind]
+    set next [lindex $steps [expr {min([llength $steps] - 1, max(0, [lsearch $steps $size]) + 2)}]]
+    dict set sized [$inst getName] [list $inst ${kind}x$next$vt]
+  }
+  if {[dict size $sized]} {
+    remove_fillers
+    global_route -start_incremental
+    dict for {name change} $sized {
+      lassign $change inst master
+      puts $summary "slew: $name [[$inst getMaster] getName] -> $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    legalize_keeping_start_cells
+    global_route -end_incremental
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+    set route_markers [finish_routing]
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_supplies
+    set markers [routing_markers $reports_dir/eco_final_drc.rpt]
+    set wiring_faults [wiring_faults]
+    write_views
+    extract_for_timing $extraction_rules
+    puts $summary "pins over their slew limit after sizing: [sta::max_slew_violation_count]"
+    report_slack $summary "after sizing"
+  }
+}
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {capacitance slew fanout net} > $reports_dir/eco_paths.rpt
