@@ -244,7 +244,7 @@ Release 1.2
        dispatch cycle.
      - ``+test=ctrl_switch`` of the patched bench, one write of both bits in
        mid-traffic
-     - passes on the patched RTL, also in the clean sign-off of ``lis_900_eco`` (run 054); the released RTL and a BASE_OFF that acts one cycle early or late fail it (run 053)
+     - passes on the patched RTL with the floor of 21 (``make bench-eco``); the released RTL and a BASE_OFF that acts one cycle early or late fail it (run 053)
    * - R14
      - The grade's port registers lie within 55.52 ps of their mean clock
        arrival against 55.55 ps at SS (release 1.1), 0.03 ps in hand. A new
@@ -256,15 +256,16 @@ Release 1.2
        keeps spare flops off the port registers' leaf nets. The ECO holds
        every unchanged net as special wiring while it routes.
      - sign-off ``clocks`` of ``lis_900_spares`` and ``lis_900_eco``
-     - ``lis_900_spares``: 19.1 ps at SS, 36.4 ps inside the bar; ``lis_900_eco``: 19.3 ps (runs 052 and 053, equal in the clean run 054)
+     - on the layouts of the mended RTL, in the flow's timing: ``lis_900_spares`` 38.5 ps at SS, ``lis_900_eco`` 41.0 ps (runs 060 and 062); the whole sign-off of these layouts has not been run
    * - R15
      - Spare cells added to the flow of ``lis_900`` change its database, so
        release 1.1 could no longer be rebuilt as signed off.
      - serious
-     - The base with spares is a new level, ``lis_900_spares``, and
-       ``lis_900`` keeps its flow.
+     - The base with spares is a new level, ``lis_900_spares``. The grade
+       kept its flow until the reserve's floor changed every level's
+       netlist; it now takes the base's tree and routing settings.
      - ``lis_900`` rebuilt byte for byte in the clean ``make signoff-900``
-     - the clean ``make signoff-900`` of commit 71ffeca rebuilt ``lis_900``'s synthesized netlist, routed DEF and netlist byte for byte those of run 051 and gave SIGNOFF PASS with the record check (run 055)
+     - release 1.1's layout of run 051 rebuilt byte for byte until commit 71ffeca (run 055); the mended RTL replaces it, and a clean clone rebuilds the new layout byte for byte (run 060)
    * - R16
      - Release 1.1 said only that CTRL's other bits read 0. Software that
        writes ones there (0xFFFFFFFF) would set BASE_OFF on ``lis_900_eco``
@@ -273,7 +274,7 @@ Release 1.2
      - Bits 31:3 are reserved. Software must write them as 0, they read 0
        and a write to them has no effect, as the interface states.
      - *Interface of the load issue scheduler*, ``+test=ctrl_reserved``
-     - passes on the patched RTL (runs 053 and 054)
+     - passes on the patched RTL with the floor of 21 (``make bench-eco``)
    * - R17
      - A timing repair in the ECO that sizes, moves or swaps a cell changes
        the base layers, so the change is no longer metal-only.
@@ -282,7 +283,7 @@ Release 1.2
        timing is met with spare buffers and wiring alone.
      - the ECO's sign-off configuration, and its record of the spares taken,
        the touched nets and the changed masks
-     - 45 spares (11 of them buffers), 104 nets, no cell added, removed, resized or moved; masks M1 to M5 and V1 to V4, M6 and V5 on 2 nets, M7 and V6 on 1; base layers, M8 and M9 unchanged (runs 053 and 054)
+     - on the rebuilt base: 52 spares (18 of them buffers), 115 nets, sign-off's ``frozen`` check passed (base layers, pins, outline); masks M1 to M5 and V1 to V4, M6 and V5 on 7 nets, M7 and V6 on 5; M8 and M9 unchanged (run 062)
 
 Decided cases
 -------------

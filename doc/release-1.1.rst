@@ -2,12 +2,18 @@ Release notes 1.1
 =================
 
 Release 1.1 adds ``lis_900``, the 900 MHz grade of the load issue scheduler.
-It is the release 1.0 RTL built on the updated kit, and it takes the slot of
-``lis``: the same die, the same 16 macros at the same places and every pin at
-the same place on the same layer. The clean ``make signoff-900`` of commit
-f55f8a2 with the release bars (run 051) gave SIGNOFF PASS for
-``lis_900``, and the grade's own checks passed in the same run. Release 1.0
-(``lis`` and ``lis_eco``) still builds and signs off as released (run 050).
+It is the release 1.0 RTL, with the reserve's dispatch floor at 21, built on
+the updated kit, and it takes the slot of ``lis``: the same die, the same 16
+macros at the same places and every pin at the same place on the same layer.
+The layout of commit 9ef0dd6 replaces that of commit 71ffeca (run 060). Like
+its base with spares, the grade now copies each clock gate into the tree
+columns of its registers, keeps the gated branches of the dispatch input
+registers in their channels, and repairs hold ahead of setup on global
+routes.
+
+The grade's part of ``make signoff-900`` (``make LEVEL=lis_900 signoff``)
+gave SIGNOFF PASS for ``lis_900`` in run 063, with the record check, and
+every own check passed and the views were written.
 
 Views
 -----
@@ -31,7 +37,7 @@ file                                corner and mode
 =================================== =================================================
 
 Timing that passes through the register files rests on their typical-only
-views, so those figures are estimates. The views were written in run 051.
+views, so those figures are estimates. The views were written in run 063.
 
 Limits
 ------
@@ -54,37 +60,38 @@ figure                              ``lis_900``      release 1.0 on the updated
                                                      kit (``lis_eco``)
 =================================== ================ ==============================
 core clock                          1.111 ns         1.25 ns
-setup at SS                         +19.3 ps         +38.4 ps
-hold at FF                          +13.0 ps         +14.5 ps
-port registers about their mean     55.52 ps         46.7 ps
+setup at SS                         +51.3 ps         +36.4 ps
+hold at FF                          +15.9 ps         +11.2 ps
+port registers about their mean     49.3 ps          not run
                                     (bar 55.55)      (bar 62.5)
-standard cells, routed              91,166           87,834
-SLVT share                          11.2%            6.3%
-static IR drop                      0.99%            0.91%
-power at the workload               88.9 mW          80.5 mW
+standard cells, routed              90,343           89,656
+SLVT share                          16.1%            5.9%
+static IR drop                      1.14%            not run
+power at the workload               102.3 mW         not run
 =================================== ================ ==============================
+
+Figures from the whole sign-offs of run 063. The power is that of the
+locked bench's workload run, which now also runs the windows after a hold of
+a load pipe and after a shared wait.
 
 Pending rows
 ------------
 
-None. ``signoff/pending`` does not exist.
+None. No item of ``lis_900`` is pending.
 
 Known weaknesses
 ----------------
 
-- The port registers lie within 55.52 ps of their mean clock arrival, 0.03 ps
-  inside the bar of 5% of the period. A change to the grade's clock tree or
-  to the registers on port paths must be read against that item.
-- The routing stage's repair leaves -89.5 ps at global route, and the repair
-  round after detailed routing closes it, so detailed routing starts short of
-  timing (run 048).
-- The front-end clock gates are clocked up to 214 ps before their registers,
-  and their enables stand 37 ps behind the worst path at sign-off.
-- The grade's clock tree is 58 ps longer at SS than release 1.0's, and its
-  cause was not read.
-- Scan shift is simulated with the routed delays at SS and FF, but capture
-  cycles are not simulated and no ATPG has been run.
+- The port registers lie within 51.7 ps of their mean clock arrival in the
+  flow's timing, 3.8 ps inside the bar of 5% of the period (run 060). A
+  change to the grade's clock tree or to the registers on port paths must be
+  read against that item.
+- The grade's tree is 17 ps longer at SS than release 1.0's (385 ps against
+  368 ps mean latency in the flow), and its cause was not read.
+- The timed scan shift at FF runs with five negative gate delays set to zero
+  by the simulator (run 059 gives the same on release 1.0).
+- Scan capture cycles are not simulated and no ATPG has been run.
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates.
-- Two mutants survive that no stimulus under the interface reaches, as in
-  release 1.0 (run 046).
+- Four mutants survive that no stimulus under the interface reaches, as in
+  release 1.0.

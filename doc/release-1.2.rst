@@ -6,18 +6,16 @@ grade rebuilt with spare cells in its base layers, from the same RTL, kit,
 die, pins and macros, so that a late functional change can go in on the metal
 and via masks alone. ``lis_900_eco`` is such a change, made on that base's
 routed database: CTRL bit 2, BASE_OFF, which skips the base-value rule of the
-bank choice (*Interface of the load issue scheduler*, Registers). Releases 1.0
-and 1.1 stay as released, and their layouts rebuild byte for byte with this
-release's scripts.
+bank choice (*Interface of the load issue scheduler*, Registers).
 
-From a clean checkout of commit 71ffeca, the release's one command, ``make
-signoff-900-eco SIGNOFF_FLAGS=--release``, gave SIGNOFF PASS for the base
-and for the ECO (30 checks passed, 4 not applicable, at each level), with
-the record check, and every own check of both passed (run 054). Its layouts
-are byte for byte those of runs 052 and 053, where the two levels were first
-signed off step by step. From clean checkouts of the same commit, ``make
-signoff-900`` signed off release 1.1 again (run 055) and ``make signoff``
-release 1.0 (run 056), each on a layout byte for byte as released.
+Both levels are built on the RTL with the reserve's dispatch floor at 21. The
+base of commit 9ef0dd6 and the ECO on it replace those of commit 71ffeca
+(runs 060 and 062). The ECO's spares and routes are new, since the base's
+placement is new, and eight spares that the router could not reach are
+listed as not to be taken.
+
+The whole sign-offs of both levels on the rebuilt base are not recorded in
+these notes, so release 1.2 is not signed off.
 
 Views
 -----
@@ -49,7 +47,7 @@ estimates.
 Limits
 ------
 
-Both levels are signed off under the grade's locked limits (core clock
+Both levels are judged under the grade's locked limits (core clock
 1.111 ns in ``func``, the port budgets at their share of the period, the
 register files' power scaled to 900 MHz). The base's ``frozen`` table holds
 ports, pin shapes, pin order and outline to release 1.0's routed layout. The
@@ -61,44 +59,27 @@ the requirements.
 Figures
 -------
 
-The figures are those of runs 054 and 055, from commit 71ffeca.
-
-================================== ============== ==================== ====================
-figure                             ``lis_900``    ``lis_900_spares``   ``lis_900_eco``
-================================== ============== ==================== ====================
-setup at SS                        +19.3 ps       +52.4 ps             +52.2 ps
-hold at FF                         +13.0 ps       +12.0 ps             +11.1 ps
-port registers about their mean    55.52 ps       19.1 ps              19.3 ps
-standard cells, routed             91,166         91,480               91,480
-spares (taken)                     none           1,064                1,064 (45)
-SLVT share                         11.2%          13.8%                13.8%
-static IR drop                     0.99%          0.99%                0.99%
-power at the workload              88.9 mW        90.3 mW              90.3 mW
-nets rerouted                      n/a            n/a                  104
-================================== ============== ==================== ====================
-
-The port registers' bar is 55.55 ps, 5% of the period.
-
-The ECO's masks are M1 to M5 and V1 to V4 on the 104 routed nets, and M6 and
-V5 on two nets and M7 and V6 on one, where those nets had wiring in the base.
-M8 and M9 are unchanged.
+Sign-off's slack and electrical checks alone read +52.1 ps of setup at SS
+and +18.3 ps of hold at FF on the base (run 063), and +53.1 ps and +18.3 ps
+on the ECO, whose ``frozen`` check also passed (run 062).
 
 Pending rows
 ------------
 
-None. ``signoff/pending`` does not exist.
+The whole sign-offs of ``lis_900_spares`` and ``lis_900_eco`` are not
+recorded.
 
 Known weaknesses
 ----------------
 
-- Spares of a group abut one another, and three of them could not be reached
-  beside their group's tie wiring; they are listed as not to be taken.
-- The ECO's nets run far round the held wiring, and 11 spare buffers carry
+- Spares of a group abut one another, and the held wiring leaves some pins
+  without access: eight spares are listed as not to be taken.
+- The ECO's nets run far round the held wiring, and 18 spare buffers carry
   them. The changed read-back cone takes more spares than a hand edit would.
 - No spare flop is on ``ring_clk``, so a change in the ring's domain would
   need another base.
 - The equivalence checker pairs neither copied clock gates nor a spare flop
   under its spare's name: the project's proof folds the copies after checking
   them against their originals, and names the taken flop for its register.
-- Scan capture is not simulated, no ATPG has been run, and two mutants
+- Scan capture is not simulated, no ATPG has been run, and four mutants
   survive that the interface cannot reach, as in releases 1.0 and 1.1.

@@ -1,14 +1,20 @@
 Release notes
 =============
 
-Release 1.0 of ``lis`` is signed off at both levels. The clean ``make
-signoff`` of commit 565787e with the release bars (run 047) gave SIGNOFF PASS
-for the frozen block ``lis`` and for its kit-update ECO ``lis_eco``, and the
-project's own checks passed in the same run. The frozen design is built on
-the kit's cell list as it stood before the update, and the ECO takes the
-update on that database. A clean ``make signoff`` of commit cea35da,
-after release 1.1's changes, rebuilt both layouts byte for byte and signed
-them off again with the same figures (run 050).
+Release 1.0 of ``lis`` is the frozen block ``lis`` on the kit's cell list as
+it stood before the update, and its kit-update ECO ``lis_eco``. Its RTL has
+the reserve's dispatch floor at 21, so the block keeps four loads a cycle
+after a hold of a load pipe or a shared wait (*Load issue scheduler
+specification*, Reserve). The layouts of commit 9ef0dd6 replace those of
+commit 71ffeca, with the die, the 16 macros and every pin in place (runs 058
+and 059).
+
+``make signoff`` from a clean checkout (run 063) gave SIGNOFF PASS for
+``lis`` with every own check passing, and wrote the views of both levels.
+The ECO's sign-off failed on the slew at one pin behind a buffer that the ECO
+had added. The ECO now sizes such buffers after routing (commit 507fec0), and
+the whole sign-off of the fixed ECO is not recorded in these notes, so
+release 1.0 is not signed off at both levels.
 
 Views
 -----
@@ -29,7 +35,7 @@ file                                corner and mode
 
 Timing that passes through the register files rests on their typical-only
 views, so those figures are estimates. Both sets of views were written in
-run 047.
+run 063.
 
 Limits
 ------
@@ -44,30 +50,24 @@ of the frozen standard cells.
 Open items
 ----------
 
-None is pending. Both sign-off runs passed, and ``signoff/pending`` has been
-removed.
+- ``lis_eco``: the whole sign-off of the ECO layout of commit 507fec0 is not
+  recorded. Its slack and electrical checks passed alone (setup +36.4 ps at
+  SS, hold +11.2 ps at FF, run 063).
 
 Known weaknesses
 ----------------
 
-- Scan shift is simulated with the routed delays at SS and FF, on the frozen
-  and the ECO netlist, but capture cycles are not simulated and no ATPG has
-  been run.
-- Two mutants survive that no stimulus under the interface reaches (run 046).
-- The RTL's assertions could fire at time 0 from a random start state, since
-  their guard flop was only checked for unknown bits. The guard was mended in
-  the checks' code after the release, with the synthesized netlist unchanged
-  (run 049).
+- The timed scan shift at FF runs with five negative gate delays set to zero
+  by the simulator, more than its 1 ps allowance (run 059).
+- Scan capture cycles are not simulated and no ATPG has been run.
+- Four mutants survive that no stimulus under the interface reaches (run 059
+  and run 046).
+- A bank keeps at most three entries for dispatched loads that wait for
+  their base, against six before the floor changed.
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates, and the IR drop is conservative by their
   clock-pin energy.
-- Hold at FF closes with 13.9 ps in the frozen block and 14.5 ps after the
-  ECO, from a 12 ps aim of the repair round after routing.
 - The ECO's nine-input replacement has acted on no real instance, since the
   frozen netlist holds none.
 - The flow's setup reads 10 to 15 ps pessimistic against sign-off's, since the
   layout tool's extraction is not sign-off's.
-- Clock gates whose registers spread over both front-end halves are clocked
-  up to 219 ps before their last register, which shortens their enable paths.
-  They stand 6 ps behind the worst setup path at sign-off (run 044). Four
-  other clock trees were tried and routed worse (run 043).

@@ -1004,17 +1004,17 @@ since it builds the update into the frozen design.
 ECO result
 ~~~~~~~~~~
 
-Synthesis chose no nine-input cell and two SLVT majority cells, and layout
-repair added more SLVT arithmetic cells, 35 in the routed netlist (30 FAx1 and
-5 MAJx2). The update's capacitance took 42 ps from the re-steer paths of an
-earlier layout (run 038), so the frozen flow keeps 45 ps of setup where repair
-reaches it. The ECO swaps each SLVT adder cell to its LVT twin, holds the size
-of every other start cell so that none moves, and repairs slew with buffers
-and setup by Vt. On the frozen database it replaced all 35 banned cells and
-added three buffers, 38 changes against the budget of 8,783 (10% of 87,831),
-and both its sign-off and the frozen block's passed (run 044). Setup at SS
-fell from +59.2 to +38.4 ps, on the wakeup tags from +58.7 to +47.8 ps and on
-the re-steer paths from +175.1 to +130.7 ps.
+Synthesis of the RTL with the floor of 21 chose no banned cell, and layout
+repair added SLVT arithmetic cells, 24 in the routed netlist (20 FAx1 and 4
+MAJx2). On the updated kit the frozen layout's setup at SS falls from +45.2
+to +4.2 ps in the flow's timing. The ECO swaps each SLVT adder cell to its LVT
+twin, holds the size of every other start cell so that none moves, repairs
+slew with buffers and setup by Vt, and after routing sizes up any buffer of
+its own that drives a pin over the slew limit. On the frozen database it
+replaced all 24 banned cells with 53 changes (22 cells added, 31 resized)
+against the budget of 8,963 (10% of 89,634), and the flow read +27.9 ps of
+setup at SS (run 063). Sign-off's slack and electrical checks alone then read +36.4 ps of setup at
+SS and +11.2 ps of hold at FF.
 
 A replacement of a nine-input cell takes three changes, or four for an
 inverting one (AOI333, OAI333), since its seven-input twin exists only in the
@@ -1118,14 +1118,13 @@ least, and their tag buffers and last gates are the planned place for SLVT
 Grade result
 ~~~~~~~~~~~~
 
-Synthesis at 1.111 ns on the updated kit gave 65,448 cells with no banned
-cell. The layout flow, unchanged but for the grade's period, kit and slot,
-closed every class on the first layout (run 048). Sign-off read +19.3 ps of
-setup at SS, on the wakeup tags, and every other class 28 to 95 ps. The routed
-netlist is 11.2% SLVT and 13.8% LVT, so about half of the cap is still free.
-The port registers' spread about their mean clock arrival is the tightest
-item, 55.52 ps against 5% of the period (55.55 ps), since the grade's tree is
-58 ps longer at SS than release 1.0's.
+Synthesis at 1.111 ns on the updated kit gives 65,520 cells with no banned
+cell. The grade's layout takes the tree and routing settings of its base
+(*Clock tree and routing of the grade* below), and routes with no overflow
+and no router marker. Sign-off reads +51.3 ps of setup at SS and +15.9 ps of
+hold at FF (run 063). The routed netlist is 16.1% SLVT. The port registers'
+spread about their mean clock arrival is the tightest item, 49.3 ps at SS
+against 5% of the period (55.55 ps).
 
 Release 1.2: spare cells and BASE_OFF
 -------------------------------------
@@ -1236,15 +1235,15 @@ of logic lies further from one than about half a tile's diagonal, 16.5 um. The
 grid covers every region where a change can land: the bank columns, the front
 end between the stride-table macros and the banks, the dispatch side at the
 north edge, the CSR and ring node at the west edge, and the AGU and issue side
-at the south edge. We planned about 48 groups from the tile count, and the
-dense bank columns took eight more.
+at the south edge. We planned about 48 groups from the tile count, and the base
+has 55.
 
 ============================ ============= ===============================
-figure                       plan          ``lis_900_spares`` (run 052)
+figure                       plan          ``lis_900_spares`` (run 060)
 ============================ ============= ===============================
-spare groups                 about 48      56
-spare cells                  about 910     1,064, and 56 tie cells
-share of the routed cells    about 1%      1.2% of 91,480
+spare groups                 about 48      55
+spare cells                  about 910     1,045, and 55 tie cells
+share of the routed cells    about 1%      1.1% of 93,182
 ============================ ============= ===============================
 
 - Spares are dont_touch, so no repair step sizes, moves or removes them.
@@ -1254,40 +1253,34 @@ share of the routed cells    about 1%      1.2% of 91,480
   flops, 16 to each chain.
 - The spare flops are kept off the leaf nets of the port registers, since a
   spare's clock pin on such a leaf would move their arrival. Those registers
-  must stay within 5% of the period (55.55 ps) of their mean clock arrival,
-  and release 1.1 had 0.03 ps in hand (R14). The base sets that spread with a
-  margin, at its cause in the tree, since the ECO cannot rebuild the tree.
+  must stay within 5% of the period (55.55 ps) of their mean clock arrival
+  (R14). The base sets that spread with a margin, at its cause in the tree,
+  since the ECO cannot rebuild the tree.
 
-Clock tree and routing of the base
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree and routing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's routed tree put its latest port registers, the AGU result
-registers of bank 2 (``u_resteer.g_port[2]``), 54 ps after the mean arrival
-of all registers at SS. They sit behind one clock gate, and the placer spread
-that gate's registers over 110 um of the front end, because the re-steer and
-training logic that they feed lies there. The gated branch therefore had the
-gate and three buffer levels below it, and the trunk above the column taps
-carried a BUFx4 level of about 80 ps, as the tree builder balanced every
-branch against the gated ones. The grade's tree was 58 ps longer at SS than
-release 1.0's (404 ps against 346 ps mean latency).
+Both levels of the grade, ``lis_900`` and its base ``lis_900_spares``, build
+their tree and route in the same way, which differs from release 1.0's in
+three settings.
 
-The base copies every clock gate whose registers lie in more than one tree
-column into each of those columns, at the middle of that column's registers,
-so that no gated branch crosses a column (110 copies). The trunk then needs
-no BUFx4 level, the mean latency at SS falls from 404 ps to 363 ps, and the
-port registers lie within 19.1 ps of the mean at sign-off (run 052), against
-the limit of 55.55 ps. A copy is an integrated clock gate with the
-same enable, so the logic is unchanged. The 17 ps that the base's tree still
-has over release 1.0's were not taken apart. The updated kit's wire
-capacitance and the 3,600 more cells both count in them.
+- A clock gate whose registers lie in more than one tree column is copied
+  into each of those columns, at the middle of that column's registers, so
+  that no gated branch crosses a column (about 110 copies). A copy is an
+  integrated clock gate with the same enable, so the logic is unchanged. One
+  gate for the AGU result registers of bank 2 had spread over 110 um of the
+  front end, and its branch set the port registers' spread.
+- A gate whose registers all lie in one placement group, such as a dispatch
+  slot's input registers in their stride-table channel, joins that group
+  with every buffer below it, and each buffer stands at the middle of its
+  loads. Legalized outside, the branch ran out of the channel and back.
+- Hold is repaired ahead of setup on global routes. The setup repair then
+  stands, where it would otherwise be taken back for the hold slack that it
+  costs at FF.
 
-On global routes release 1.1's setup repair reached +22.6 ps and was then
-taken back whole, because it cost hold slack where hold already missed by
-42 ps at FF. Detailed routing therefore started at -89.5 ps, and only the
-repair round after routing closed it. The base repairs hold first on global
-routes, so the setup repair stands, and detailed routing starts at +7.8 ps
-setup and +2.0 ps hold. Both changes are settings of this level alone, so
-``lis_900`` keeps its flow and its layout.
+The port registers then lie within 51.7 ps of the mean arrival at SS in the
+grade and 38.5 ps in the base in the flow's timing (run 060), against the
+limit of 55.55 ps.
 
 ECO on metal
 ~~~~~~~~~~~~
@@ -1311,8 +1304,9 @@ The layout is extracted with the updated kit's rules and signed off as
 ``lis_900_eco``, and its netlist is proved equal to the patched RTL's
 synthesis. The sign-off's ``frozen`` table keeps the base layers, ports,
 pins, pin order and outline, so no cell is sized, moved or swapped, and
-timing is met with spare buffers and wiring alone (R17). The change took 34
-spares and rerouted 90 nets, within a bound of 150 (run 053).
+timing is met with spare buffers and wiring alone (R17). On the base of run
+060 the change takes 52 spares, 18 of them buffers on long wires, and
+reroutes 115 nets, within a bound of 150 (run 062).
 
 Implementation figures
 ----------------------
@@ -1328,6 +1322,8 @@ standard cells     65,602            synthesis of the frozen RTL at depth 24,
                                      kit cell list before the update (run 038)
 cell area          9,593 um2         the same synthesis
 flip-flops         11,425            the same synthesis
+standard cells,    65,973            synthesis of the RTL with the floor of
+floor of 21                          21, the same cell list (run 058)
 outline            die 323.62 x      fixed at RTL freeze
                    81.00 um, core
                    321.46 x 78.84 um
@@ -1335,15 +1331,15 @@ outline            die 323.62 x      fixed at RTL freeze
 scan chains        7 of 1,615 to     placement ``place-depth24``
                    1,618 flops, 1 of
                    102
-routed cells       87,831            clean sign-off (run 044)
-setup, hold        +59.2 ps SS,      clean sign-off (run 044)
-                   +13.9 ps FF
-``lis_900`` cells  65,448            synthesis at 1.111 ns, updated kit
-                                     (run 048)
-``lis_900`` routed 91,166, 11.2%     grade's sign-off (run 048)
+routed cells       89,634            release 1.0's layout (run 059)
+setup, hold        +56.1 ps SS,      sign-off of that layout (runs 059 and
+                   +11.6 ps FF       063)
+``lis_900`` cells  65,520            synthesis at 1.111 ns, updated kit
+                                     (run 060)
+``lis_900`` routed 90,343, 16.1%     the grade's layout (run 060)
 cells, SLVT        SLVT
-``lis_900`` setup, +19.3 ps SS,      grade's sign-off (run 048)
-hold               +13.0 ps FF
+``lis_900`` setup, +51.3 ps SS,      sign-off of that layout (run 063)
+hold               +15.9 ps FF
 ================== ================= ==========================================
 
 RTL freeze

@@ -103,4 +103,4 @@ macros and pins from ``flow/lis_slot.def``, which ``scripts/slot_def.py``
 wrote from that rebuilt floorplan, as the grade's floorplan takes them from
 release 1.0's. The floorplan of commit 67a6a55 places all 16 macros and all
 1,255 signal pins exactly as in release 1.0, and every level is laid out on
-it (runs 059 to 061).
+it (runs 059 to 063).

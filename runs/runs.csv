@@ -87,3 +87,20 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 055,clean-make-signoff-900-71ffeca,sign-off,19,0,13,0,0,12615,91166
 056,clean-make-signoff-71ffeca,sign-off,59,0,14,0,0,12573,87831
 056e,clean-make-signoff-71ffeca-eco,sign-off,38,0,15,0,0,,87834
+057,reserve-floor-21-bench,bench,,,,,,,65973
+058a,channels-only-routing,detailed route,-42,,-18,0,181,,
+058,m6-over-stride-row-at-70-percent,detailed route,-44,,-2,0,0,,
+059a,lis-layout-4b12232,eco,45,0,13,0,0,15798,89634
+059,make-signoff-4b12232-audit-timed-out,sign-off,56,0,12,0,0,,89634
+060a,lis_900-first-layout-port-spread-145ps,eco,45,0,18,0,0,,
+060b,lis_900_spares-first-layout,eco,44,0,17,0,0,,
+060c,lis_900-gated-branches-in-group,eco,41,0,19,0,0,15960,90343
+060,lis_900_spares-gated-branches-in-group,eco,46,0,19,0,0,16048,93182
+061,make-signoff-9ef0dd6-cut-off-by-restart,sign-off,,,,,,,
+062a,metal-eco-rebuilt-base,eco,,,,0,0,,
+062b,lis_900-partial-signoff,sign-off,51,0,16,0,0,,90343
+062,lis_900_eco-partial-signoff,sign-off,53,0,18,0,0,,
+063,clean-make-signoff-1714a06-lis,sign-off,56,0,12,0,0,12711,89634
+063e,clean-make-signoff-1714a06-lis_eco-slew-one-pin,sign-off,38,0,11,0,0,12712,89656
+063f,lis_eco-slew-sizing-partial-signoff,sign-off,36,0,11,0,0,,89656
+063g,lis_900-whole-signoff,sign-off,51,0,16,0,0,12878,90343

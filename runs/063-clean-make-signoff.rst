@@ -1,0 +1,73 @@
+A clean make signoff of release 1.0 and the grade's sign-offs
+=============================================================
+
+We cloned commit 1714a06 beside the project's folder, with ``build/``
+empty, wrote the updated kit's views (``make kit-update``) and ran ``make
+signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``. The grade's three layouts
+were built beside it in the same tree (``make LEVEL=... gds``). While the
+sign-off of ``lis`` ran, the clone was brought forward to commit dc9e216,
+which changes the timed scan shift's handling of negative delays and the
+input stamps, and neither the layouts nor the sign-off's inputs. The run
+took 95 minutes.
+
+Release 1.0
+-----------
+
+The layout of ``lis`` gave the flow's figures of run 059 (global route +21.4
+ps setup and +8.8 ps hold, 0 router markers, 89,634 routed cells). Its whole
+sign-off passed in 41 minutes, the timing audit taking 36 of them::
+
+    SIGNOFF PASS lis: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed, and so did the equivalence of the synthesized and
+the routed netlist with the RTL. The timed scan shift passed at both corners
+with no delay clamped::
+
+    timed shift FF: 8 chains right, no timing-check violation; 88473 cells, ...
+
+Negative delays in the scan shift
+---------------------------------
+
+In run 059 the timed shift failed at FF, since the simulator set five
+negative delays to zero, the most negative -7.6 ps. The delay file at FF holds
+eight negative arc delays: four falling arcs of an SLVT OAI22 (``_112815_``,
+input B2), one of an SLVT NAND2, and three rising arcs of two OA332 gates,
+under 0.4 ps. Each of these inputs is driven over a long wire, 38 to 69 ps at
+FF, so the gate switches before its input crosses half the supply. The OAI22
+feeds a write-data pin of a stride-table macro through two cells, and the
+NAND2 the D pins of two base-bank registers, so neither lies on a scan path,
+but the check does not trace that. A zero in place of a negative delay
+makes every path through the gate later, which hides hold faults. The timed
+shift now first moves each negative gate delay onto the wire before that
+input, for that input edge, and adds it to every arc of that input and output
+edge, so each path keeps its delay (``scripts/sdf_absorb.tcl``)::
+
+    sdf_absorb: 8 negative cell delays, 4 input edges, 4 taken by their wire, 43 arcs shifted
+
+A delay that no wire can take stays negative and fails the check. The
+self-test's planted delay is now -500 ps for that reason, and all seven
+self-test faults still fail on their own item.
+
+The kit-update ECO
+------------------
+
+The ECO replaced all 24 banned cells with 53 changes (0.06%), moved no
+start cell and routed with no marker. Its sign-off failed on one pin::
+
+    slew/func/SS 1 pins over; worst load_slew12763/A 0.375 ns (at most 0.32)
+    SIGNOFF FAIL lis_eco (not signed off): 28 passed; failed: electrical; ...
+
+The slew repair had chained three BUFx2 cells before a BUFx10 on a long net,
+and the router made the last wire longer than its estimate. The ECO's own
+report after routing showed the same pin at 412 ps, but the ECO had no step
+after routing that acted on it. The ECO now sizes a buffer or inverter of its
+own that drives a pin over the limit two steps up, and routes its nets again
+(commit 507fec0). It sized ``load_slew33430`` from BUFx2 to BUFx6f, with the
+same 53 changes and no start cell moved. Start cells are left as they are:
+one clock-gate enable pin reads 321.8 ps in the flow's timing, where
+sign-off read it within the limit.
+
+Every other check of ``lis_eco`` and every own check of the ECO passed, and
+the hand-off views of both levels were written.
+
+The rest of this run is entered below as it ends.
