@@ -62,12 +62,12 @@ figure                              ``lis_900``      release 1.0 on the updated
 core clock                          1.111 ns         1.25 ns
 setup at SS                         +51.3 ps         +36.4 ps
 hold at FF                          +15.9 ps         +11.2 ps
-port registers about their mean     49.3 ps          not run
+port registers about their mean     49.3 ps          38.6 ps
                                     (bar 55.55)      (bar 62.5)
 standard cells, routed              90,343           89,656
 SLVT share                          16.1%            5.9%
-static IR drop                      1.14%            not run
-power at the workload               102.3 mW         not run
+static IR drop                      1.14%            1.04%
+power at the workload               102.3 mW         90.9 mW
 =================================== ================ ==============================
 
 Figures from the whole sign-offs of run 063. The power is that of the

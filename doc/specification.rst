@@ -1013,8 +1013,8 @@ slew with buffers and setup by Vt, and after routing sizes up any buffer of
 its own that drives a pin over the slew limit. On the frozen database it
 replaced all 24 banned cells with 53 changes (22 cells added, 31 resized)
 against the budget of 8,963 (10% of 89,634), and the flow read +27.9 ps of
-setup at SS (run 063). Sign-off's slack and electrical checks alone then read +36.4 ps of setup at
-SS and +11.2 ps of hold at FF.
+setup at SS (run 063). Sign-off then read +36.4 ps of setup at SS and +11.2 ps of hold at FF on the
+updated kit.
 
 A replacement of a nine-input cell takes three changes, or four for an
 inverting one (AOI333, OAI333), since its seven-input twin exists only in the

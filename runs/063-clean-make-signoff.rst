@@ -70,4 +70,39 @@ sign-off read it within the limit.
 Every other check of ``lis_eco`` and every own check of the ECO passed, and
 the hand-off views of both levels were written.
 
-The rest of this run is entered below as it ends.
+Once the grade's sign-off (below) had ended, we ran the ECO's steps of
+``make signoff`` again on the fixed ECO in the same tree, with the same flags: ``eco-layout``, ``eco-signoff``,
+``eq-eco``, ``eco-checks`` and ``eco-handoff``. Each passed::
+
+    SIGNOFF PASS lis_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================== ==================== ====================
+figure (sign-off)                   first ECO layout     ECO layout of 507fec0
+=================================== ==================== ====================
+setup at SS, hold at FF             +38.1 ps, +11.2 ps   +36.4 ps, +11.2 ps
+worst slew at SS                    375.0 ps (limit 320) 310.2 ps
+changes                             53 (0.06%)           53 (0.06%)
+start cells moved, frozen items     0, passed            0, passed
+=================================== ==================== ====================
+
+The 900 MHz grade
+-----------------
+
+The grade's layouts were built in the same tree and gave run 060's flow
+figures. After the first sign-off of ``lis_eco`` had ended, we ran ``make
+LEVEL=lis_900 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``, the part of
+``make signoff-900`` that follows release 1.0's layout. Every step passed::
+
+    SIGNOFF PASS lis_900: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================== ====================
+figure (sign-off)                   ``lis_900``
+=================================== ====================
+setup at SS                         +51.3 ps
+hold at FF, at SS                   +15.9 ps, +35.1 ps
+port registers about their mean     49.3 ps (bar 55.55 ps)
+static IR drop                      1.14%
+power at the workload               102.3 mW
+=================================== ====================
+
+@@GRADE12@@

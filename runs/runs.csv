@@ -104,3 +104,4 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 063e,clean-make-signoff-1714a06-lis_eco-slew-one-pin,sign-off,38,0,11,0,0,12712,89656
 063f,lis_eco-slew-sizing-partial-signoff,sign-off,36,0,11,0,0,,89656
 063g,lis_900-whole-signoff,sign-off,51,0,16,0,0,12878,90343
+063h,lis_eco-slew-sizing-whole-signoff,sign-off,36,0,11,0,0,12712,89656
