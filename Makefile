@@ -170,7 +170,7 @@ define equivalence
 	$(call reference_command,$(EQ_DIR)/$(1)/in,$(SYNTH_DIR)/libraries.txt,$(RTL_FILES)) \
 	  > $(EQ_DIR)/$(1)/ref.log 2>&1 || { tail -n 30 $(EQ_DIR)/$(1)/ref.log; exit 1; }
 	$(if $(CLOCK_GATE_COPIES),python3 scripts/fold_gate_copies.py $(2) $(EQ_DIR)/$(1)/folded.v \
-	  $(if $(filter final,$(1)),$(ECO_SPARE_RECORD)))
+	  $(SYNTH_DIR)/libraries.txt $(if $(filter final,$(1)),$(ECO_SPARE_RECORD)))
 	$(call equiv_job_command,$(EQ_DIR)/$(1),$(if $(CLOCK_GATE_COPIES),$(EQ_DIR)/$(1)/folded.v,$(2)),$(3),$(SYNTH_DIR)/libraries.txt)
 	$(call equiv_command,$(EQ_DIR)/$(1)) || { tail -n 30 $(EQ_DIR)/$(1)/run.log; exit 1; }
 	grep -m 1 'Verdict' $(EQ_DIR)/$(1)/run.log
