@@ -88,8 +88,9 @@ Known weaknesses
   read against that item.
 - The grade's tree is 17 ps longer at SS than release 1.0's (385 ps against
   368 ps mean latency in the flow), and its cause was not read.
-- The timed scan shift at FF runs with five negative gate delays set to zero
-  by the simulator (run 059 gives the same on release 1.0).
+- The timed scan shift moves negative gate delays onto the wires before them
+  only for cells whose unateness it knows by name, and fails on any other
+  negative delay (run 063).
 - Scan capture cycles are not simulated and no ATPG has been run.
 - The register files have typical views only, so timing, power and IR drop
   through them are estimates.

@@ -81,5 +81,8 @@ Known weaknesses
 - The equivalence checker pairs neither copied clock gates nor a spare flop
   under its spare's name: the project's proof folds the copies after checking
   them against their originals, and names the taken flop for its register.
+  Where repair rebuilt a copy's enable logic, that check proves the two cones
+  equal by evaluating every assignment of up to 32 leaves, and a larger cone
+  fails it.
 - Scan capture is not simulated, no ATPG has been run, and four mutants
   survive that the interface cannot reach, as in releases 1.0 and 1.1.

@@ -57,8 +57,9 @@ Open items
 Known weaknesses
 ----------------
 
-- The timed scan shift at FF runs with five negative gate delays set to zero
-  by the simulator, more than its 1 ps allowance (run 059).
+- The timed scan shift moves negative gate delays onto the wires before them
+  only for cells whose unateness it knows by name, and fails on any other
+  negative delay (run 063).
 - Scan capture cycles are not simulated and no ATPG has been run.
 - Four mutants survive that no stimulus under the interface reaches (run 059
   and run 046).

@@ -1279,8 +1279,8 @@ three settings.
   costs at FF.
 
 The port registers then lie within 51.7 ps of the mean arrival at SS in the
-grade and 38.5 ps in the base in the flow's timing (run 060), against the
-limit of 55.55 ps.
+grade and 38.5 ps in the base in the flow's timing (run 060), and within 49.3
+ps and 37.3 ps at sign-off (run 063), against the limit of 55.55 ps.
 
 ECO on metal
 ~~~~~~~~~~~~

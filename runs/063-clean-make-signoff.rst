@@ -105,4 +105,34 @@ static IR drop                      1.14%
 power at the workload               102.3 mW
 =================================== ====================
 
-@@GRADE12@@
+Release 1.2
+-----------
+
+Then ``make LEVEL=lis_900_spares signoff`` and ``make LEVEL=lis_900_eco
+signoff``, the two levels of ``make signoff-900-eco``, ran one after the
+other with the same flags. The base's whole sign-off passed::
+
+    SIGNOFF PASS lis_900_spares: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its own checks passed but for the equivalence of the routed netlist, which
+stopped before the proof::
+
+    fold_gate_copies: FAIL: copy u_dispatch.g_buffer[20].u_buffer_gate.u_icg_bank2 takes ENA from ('_110976_/Y', 0), its original from ('remap38618/Y', 0)
+
+The equivalence checker pairs no copied clock gate, so the project folds each
+copy onto its original after checking that both take their clock, enable and
+test enable from the same sources through buffers and inverters. Timing
+repair had rebuilt the original's enable, an OR4, as an OR2 after an OR3,
+while its two copies kept the OR4. The check now proves such a pair of cones
+equal over every assignment of their leaves (registers, ports and cells
+without a function), stepping through what does not fit one integer, and
+fails where they differ (commit 5e0c597)::
+
+    fold_gate_copies: rebuilt cone proved equal to its original's: u_dispatch.g_buffer[20].u_buffer_gate.u_icg_bank2/ENA over 28 leaves
+
+With the OR2 of that cone changed to an AND2 in a copy of the netlist, it
+failed as it must (``a different function``). ``make LEVEL=lis_900_spares
+eq-final`` and ``make LEVEL=lis_900_eco eq-final`` then passed on the same
+tree, with the patched RTL for the ECO.
+
+@@GRADE12B@@
