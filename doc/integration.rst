@@ -35,9 +35,10 @@ file              corner and mode                     content
 
 Each Liberty view is written in a session with its corner alone loaded, from
 the constraints without their input driving cells, since a driver would be
-counted into every arc. In the views of run 044 the clock-to-output arc of
-``iss_valid[0]`` starts at 471 ps at SS, 323 ps at TT and 241 ps at FF (first
-entry of each table), so the fast view carries the fast delays. The views leave out the path exceptions that name
+counted into every arc. In the views of run 063 the clock-to-output arc of
+``iss_valid[0]`` starts at 537.6 ps at SS, 371.6 ps at TT and 278.2 ps at FF
+(first entry of each rising table), so the fast view carries the fast
+delays. The views leave out the path exceptions that name
 ``-through`` or ``-to`` points, so they can be tighter than the block at its
 crossings and reset inputs. The SDC files are written from the project's
 constraints after extraction, so each port budget names the register nearest
@@ -67,11 +68,11 @@ clock        pin      ``func``         ``shift``        notes
 - The port budgets below count from the mean clock arrival at the block's port
   registers, not from the clock pin. The block's insertion delay from its clock
   pin to that mean arrival is reported with each delivery. It was planned at
-  about 200 ps and is 344 ps at SS in the frozen block and 354 ps after the ECO
-  (sign-off's mean arrival, run 044). The chip's clock tree balances it against
+  about 200 ps and is 367 ps at SS in the frozen block and 377 ps after the ECO
+  (sign-off's mean arrival, run 063). The chip's clock tree balances it against
   the neighbours'.
 - Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in both
-  the frozen block and the ECO (run 044).
+  the frozen block and the ECO (run 063).
 - The block has no generated or divided clock, and it forwards no clock.
 
 Resets
@@ -226,7 +227,7 @@ Kit update and ECO
 ------------------
 
 The kit update arrives after sign-off and is taken by an ECO on the frozen
-database, signed off on the updated kit with the same limits (run 047).
+database, signed off on the updated kit with the same limits (run 063).
 
 - The outline, the macros and every pin are unchanged, so the LEF stays as it
   was and the chip's floorplan and routing to the block need no change.
@@ -261,23 +262,23 @@ and every latency in cycles are unchanged.
 
 The clock to output of the issue and credit ports, from the edge at the
 ``core_clk`` pin to the port with a 4 fF load, in mode ``func``
-(``lis_CORNER_outputs.rpt`` of the views, runs 048 and 051):
+(``lis_CORNER_outputs.rpt`` of the views, run 063):
 
 ====== ===================== =====================
 corner ``iss_`` (344 pins)   ``crd_`` (3 pins)
 ====== ===================== =====================
-SS     475.0 to 732.7 ps     539.2 to 666.4 ps
-TT     327.3 to 494.2 ps     378.5 to 459.7 ps
-FF     244.4 to 358.7 ps     287.4 to 344.4 ps
+SS     465.3 to 645.7 ps     513.7 to 614.9 ps
+TT     323.9 to 436.4 ps     355.8 to 421.9 ps
+FF     241.1 to 319.7 ps     266.8 to 314.1 ps
 ====== ===================== =====================
 
-These include the block's clock insertion delay, 404 ps at SS on average
-(the flow's figure, run 048), against 346 ps in release 1.0.
+These include the block's clock insertion delay, 385 ps at SS on average
+(the flow's figure, run 060), against 368 ps in release 1.0.
 
 Release 1.2: lis_900_spares and lis_900_eco
 -------------------------------------------
 
-``lis_900_spares`` is the 900 MHz grade rebuilt with 1,064 spare cells in 56
+``lis_900_spares`` is the 900 MHz grade rebuilt with 1,045 spare cells in 55
 groups, and ``lis_900_eco`` is its metal-only ECO that adds CTRL bit 2,
 BASE_OFF (*Interface of the load issue scheduler*, Registers). Both keep the
 slot of ``lis``: die, macros, pins and their layers are those of release 1.0,
@@ -300,6 +301,6 @@ and the port budgets, clocks, resets and power rules are those of
   extraction rules), ``lis_func.sdc`` and ``lis_shift.sdc``, and the clock to
   output of the ``iss_`` and ``crd_`` ports at each corner.
 
-The base's clock insertion delay is 363 ps at SS on average (the flow's
-figure, run 052), 41 ps less than release 1.1's, so the clock to output of
-its ports is shorter by about that much.
+The base's clock insertion delay is 364 ps at SS on average (the flow's
+figure, run 060), 21 ps less than the grade's, so the clock to output of its
+ports is shorter by about that much.
