@@ -82,8 +82,8 @@ None. No item of ``lis_900`` is pending.
 Known weaknesses
 ----------------
 
-- The port registers lie within 51.7 ps of their mean clock arrival in the
-  flow's timing, 3.8 ps inside the bar of 5% of the period (run 060). A
+- The port registers lie within 49.3 ps of their mean clock arrival at
+  sign-off, 6.3 ps inside the bar of 5% of the period (run 063). A
   change to the grade's clock tree or to the registers on port paths must be
   read against that item.
 - The grade's tree is 17 ps longer at SS than release 1.0's (385 ps against
