@@ -256,7 +256,7 @@ Release 1.2
        keeps spare flops off the port registers' leaf nets. The ECO holds
        every unchanged net as special wiring while it routes.
      - sign-off ``clocks`` of ``lis_900_spares`` and ``lis_900_eco``
-     - on the layouts of the mended RTL, in the flow's timing: ``lis_900_spares`` 38.5 ps at SS, ``lis_900_eco`` 41.0 ps (runs 060 and 062); the whole sign-off of these layouts has not been run
+     - on the layouts of the mended RTL, sign-off ``clocks`` passed: ``lis_900_spares`` 37.3 ps at SS, ``lis_900_eco`` 37.2 ps (run 063)
    * - R15
      - Spare cells added to the flow of ``lis_900`` change its database, so
        release 1.1 could no longer be rebuilt as signed off.
@@ -283,7 +283,7 @@ Release 1.2
        timing is met with spare buffers and wiring alone.
      - the ECO's sign-off configuration, and its record of the spares taken,
        the touched nets and the changed masks
-     - on the rebuilt base: 52 spares (18 of them buffers), 115 nets, sign-off's ``frozen`` check passed (base layers, pins, outline); masks M1 to M5 and V1 to V4, M6 and V5 on 7 nets, M7 and V6 on 5; M8 and M9 unchanged (run 062)
+     - on the rebuilt base: 52 spares (18 of them buffers), 115 nets, the whole sign-off of ``lis_900_eco`` passed with its ``frozen`` check (base layers, pins, outline, run 063); masks M1 to M5 and V1 to V4, M6 and V5 on 7 nets, M7 and V6 on 5; M8 and M9 unchanged (run 062)
 
 Decided cases
 -------------

@@ -135,4 +135,31 @@ failed as it must (``a different function``). ``make LEVEL=lis_900_spares
 eq-final`` and ``make LEVEL=lis_900_eco eq-final`` then passed on the same
 tree, with the patched RTL for the ECO.
 
-@@GRADE12B@@
+The ECO's whole sign-off passed, with its ``frozen`` check (base layers,
+ports, pins, pin order, outline) and the bound on rerouted nets::
+
+    SIGNOFF PASS lis_900_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=================================== ==================== ====================
+figure (sign-off)                   ``lis_900_spares``   ``lis_900_eco``
+=================================== ==================== ====================
+setup at SS                         +52.1 ps             +53.1 ps
+hold at FF, at SS                   +18.3 ps, +45.6 ps   +18.3 ps, +46.7 ps
+port registers about their mean     37.3 ps              37.2 ps
+static IR drop                      1.14%                1.14%
+nets rerouted, cells changed        n/a                  115, 0
+=================================== ==================== ====================
+
+Every other own check of both levels passed, among them the timed scan
+shift at SS and FF and the SLVT share (13.6%), and both levels' views were
+written.
+
+Not run
+-------
+
+Each level passed its whole sign-off and its own checks, but in one build
+tree, level after level, and with the ECO's steps and the two grade levels'
+``eq-final`` run again after the fixes of commits 507fec0 and 5e0c597. A
+clean run of ``make signoff``, ``make signoff-900`` and ``make
+signoff-900-eco`` in which every step passes has not been made since those
+commits. ``runs/signoff.csv`` holds the figures that these runs recorded.

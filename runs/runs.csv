@@ -105,3 +105,5 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 063f,lis_eco-slew-sizing-partial-signoff,sign-off,36,0,11,0,0,,89656
 063g,lis_900-whole-signoff,sign-off,51,0,16,0,0,12878,90343
 063h,lis_eco-slew-sizing-whole-signoff,sign-off,36,0,11,0,0,12712,89656
+063i,lis_900_spares-whole-signoff,sign-off,52,0,18,0,0,12969,93182
+063j,lis_900_eco-whole-signoff,sign-off,53,0,18,0,0,,93182
