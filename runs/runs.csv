@@ -107,3 +107,8 @@ run,id,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 063h,lis_eco-slew-sizing-whole-signoff,sign-off,36,0,11,0,0,12712,89656
 063i,lis_900_spares-whole-signoff,sign-off,52,0,18,0,0,12969,93182
 063j,lis_900_eco-whole-signoff,sign-off,53,0,18,0,0,,93182
+064,clean-signoff-183f1e7-lis,sign-off,56,0,12,0,0,12711,89634
+064e,clean-signoff-183f1e7-lis_eco,sign-off,36,0,11,0,0,12712,89656
+064g,clean-signoff-900-183f1e7-lis_900,sign-off,51,0,16,0,0,12878,90343
+064i,clean-signoff-900-eco-183f1e7-lis_900_spares,sign-off,52,0,18,0,0,12969,93182
+064j,clean-signoff-900-eco-183f1e7-lis_900_eco,sign-off,53,0,18,0,0,,93182
