@@ -11,9 +11,9 @@ columns of its registers, keeps the gated branches of the dispatch input
 registers in their channels, and repairs hold ahead of setup on global
 routes.
 
-The grade's part of ``make signoff-900`` (``make LEVEL=lis_900 signoff``)
-gave SIGNOFF PASS for ``lis_900`` in run 063, with the record check, and
-every own check passed and the views were written.
+``make signoff-900`` from a clean checkout of commit 183f1e7 gave SIGNOFF
+PASS for ``lis_900`` with the record check, every own check passed, and it
+wrote the grade's views (run 064). The release is signed off.
 
 Views
 -----
@@ -37,7 +37,7 @@ file                                corner and mode
 =================================== =================================================
 
 Timing that passes through the register files rests on their typical-only
-views, so those figures are estimates. The views were written in run 063.
+views, so those figures are estimates. The views were written in run 064.
 
 Limits
 ------
@@ -70,9 +70,9 @@ static IR drop                      1.14%            1.04%
 power at the workload               102.3 mW         90.9 mW
 =================================== ================ ==============================
 
-Figures from the whole sign-offs of run 063. The power is that of the
-locked bench's workload run, which now also runs the windows after a hold of
-a load pipe and after a shared wait.
+Figures from the whole sign-offs of run 064. The power is that of the
+locked bench's workload run, which also runs the windows after a hold of a
+load pipe and after a shared wait.
 
 Pending rows
 ------------
@@ -83,7 +83,7 @@ Known weaknesses
 ----------------
 
 - The port registers lie within 49.3 ps of their mean clock arrival at
-  sign-off, 6.3 ps inside the bar of 5% of the period (run 063). A
+  sign-off, 6.3 ps inside the bar of 5% of the period (run 064). A
   change to the grade's clock tree or to the registers on port paths must be
   read against that item.
 - The grade's tree is 17 ps longer at SS than release 1.0's (385 ps against

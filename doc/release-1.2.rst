@@ -14,13 +14,10 @@ base of commit 9ef0dd6 and the ECO on it replace those of commit 71ffeca
 placement is new, and eight spares that the router could not reach are
 listed as not to be taken.
 
-``make LEVEL=lis_900_spares signoff`` and ``make LEVEL=lis_900_eco
-signoff``, the levels of ``make signoff-900-eco``, gave SIGNOFF PASS for both
-with the record check (run 063). Their own checks passed but the routed
-netlists' equivalence, which stopped before the proof on two copied clock
-gates whose enable logic repair had rebuilt. That step now proves such
-enables equal by their cones (commit 5e0c597), and it passed at both levels
-when run again on the same tree.
+``make signoff-900-eco`` from a clean checkout of commit 183f1e7 gave
+SIGNOFF PASS for ``lis_900_spares`` and ``lis_900_eco`` with the record
+check, every own check passed at both levels, and it wrote both sets of
+views (run 064). The release is signed off.
 
 Views
 -----
@@ -65,7 +62,7 @@ Figures
 -------
 
 =================================== ==================== ====================
-figure (sign-off, run 063)          ``lis_900_spares``   ``lis_900_eco``
+figure (sign-off, run 064)          ``lis_900_spares``   ``lis_900_eco``
 =================================== ==================== ====================
 setup at SS                         +52.1 ps             +53.1 ps
 hold at FF, at SS                   +18.3 ps, +45.6 ps   +18.3 ps, +46.7 ps
@@ -82,9 +79,7 @@ cells sized, moved or swapped       n/a                  0
 Pending rows
 ------------
 
-None. No item of either level is pending. One clean run of ``make
-signoff-900-eco`` in which every step passes has not been made since the
-equivalence step changed.
+None. No item of either level is pending.
 
 Known weaknesses
 ----------------

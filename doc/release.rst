@@ -9,12 +9,10 @@ specification*, Reserve). The layouts of commit 9ef0dd6 replace those of
 commit 71ffeca, with the die, the 16 macros and every pin in place (runs 058
 and 059).
 
-``make signoff`` from a clean checkout (run 063) gave SIGNOFF PASS for
-``lis`` with every own check passing. The ECO's sign-off in that run failed
-on the slew at one pin behind a buffer that the ECO had added. The ECO now
-sizes such buffers after routing (commit 507fec0), and its steps of ``make
-signoff``, run again on the same tree, gave SIGNOFF PASS for ``lis_eco``
-with every own check passing, and wrote its views (run 063).
+``make signoff`` from a clean checkout of commit 183f1e7 gave SIGNOFF PASS
+for ``lis`` and ``lis_eco`` with the record check, every own check passed at
+both levels, and it wrote both sets of views (run 064). The release is signed
+off.
 
 Views
 -----
@@ -35,7 +33,7 @@ file                                corner and mode
 
 Timing that passes through the register files rests on their typical-only
 views, so those figures are estimates. Both sets of views were written in
-run 063.
+run 064.
 
 Limits
 ------
@@ -50,9 +48,7 @@ of the frozen standard cells.
 Open items
 ----------
 
-- One ``make signoff`` that passes both levels has not been run since the
-  ECO changed (commit 507fec0). ``lis`` does not depend on that change, and
-  the ECO's steps passed when run again on the same tree (run 063).
+None. No item is pending at either level.
 
 Known weaknesses
 ----------------
